@@ -90,6 +90,12 @@ export PARTITION_SDC          = $(SDC_FILE)
 # block than alone, so hold is repaired to 10 ps.
 export HOLD_SLACK_MARGIN = 10
 
+# Setup is repaired to 20 ps. The shift enable paths lost 20 ps from global
+# to detailed routing, and the routed partition missed setup by 12.5 ps in
+# the flow and by 11.0 ps at sign-off (runs rdu_partition-route-2,
+# rdu_partition-signoff-2).
+export SETUP_SLACK_MARGIN = 20
+
 # The flow's own stage reports take minutes each. The hooks print slack at
 # both corners and the clock arrivals instead.
 export SKIP_REPORT_METRICS = 1

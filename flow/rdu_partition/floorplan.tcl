@@ -49,3 +49,10 @@ puts [format "  utilization of the outline %.1f %%, core inset by %.2f um" \
 
 set ::env(DIE_AREA) [list 0 0 $side $side]
 set ::env(CORE_AREA) [list $margin $margin [expr { $side - $margin }] [expr { $side - $margin }]]
+
+# Fanout limit for the flow's repair
+# A BUFx6f left with 85 shift enable loads over 10 x 36 um met the slew limit
+# on the placement's wire estimates and missed it by 86% once routed and
+# extracted (run rdu_partition-signoff-2). The limit here is the flow's own:
+# the floorplan's constraints carry it into every later stage.
+set_max_fanout 32 [current_design]

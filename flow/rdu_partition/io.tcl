@@ -27,9 +27,28 @@ set control [get_ports {disp_valid disp_op* disp_row* disp_half cfg_sweep_shift*
   scan_en test_mode sweep_req part_done}]
 constrain_pins control $control top [expr { $middle - 0.3 * $slice }] [expr { $middle + 0.3 * $slice }]
 
-# the resolver's row outputs and their credits span the two middle slices
-constrain_pins rows [get_ports {row_valid row_sum* row_flags* row_credit}] \
-  top [expr { $middle - $slice }] [expr { $middle + $slice }]
+# The resolver's row outputs and their credits spread over the whole edge, in
+# groups of eight in bit order from west to east. At the top, the lower
+# partitions' rows cross the upper partitions on M7 alone, straight above
+# their pins. Held to the two middle slices, they needed more M7 tracks than
+# that band has, and the top's global route overflowed there (DR-10).
+set row_ports [concat [get_ports row_valid] [get_ports row_flags*] [get_ports row_credit] \
+  [bus_ports row_sum 0 [expr { [llength [get_ports row_sum*]] - 1 }]]]
+set groups [expr { ([llength $row_ports] + 7) / 8 }]
+set edge_from [expr { $core_x + 1.0 }]
+set edge_span [expr { $lanes * $slice - 2.0 }]
+set pitch [expr { $edge_span / $groups }]
+set rows_line [format "  %-28s %4d pins in %d groups of %.2f um" rows [llength $row_ports] $groups $pitch]
+for { set group 0 } { $group < $groups } { incr group } {
+  set members [lrange $row_ports [expr { 8 * $group }] [expr { 8 * $group + 7 }]]
+  set names {}
+  foreach port $members {
+    lappend names [get_full_name $port]
+  }
+  set from [expr { $edge_from + $group * $pitch }]
+  set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $from [expr { $from + $pitch }]]
+}
+puts $rows_line
 
 # scan chain k runs through slice k
 for { set chain 0 } { $chain < $partition_chains } { incr chain } {
