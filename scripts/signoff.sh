@@ -30,9 +30,10 @@ step() {
   return $rc
 }
 
-# partition to GDS, its timing ECO and views, then its sign-off run and own checks
+# partition to GDS and its views, then its sign-off run and own checks. The
+# partition closes without its timing ECO (run rdu_partition-route-3), which
+# stays a target of its own (make partition-eco).
 if step partition_flow make partition-finish NUM_CORES="$threads" && \
-   step partition_eco make partition-eco NUM_CORES="$threads" && \
    step partition_views make partition-views NUM_CORES="$threads"; then
   step partition_signoff make partition-signoff
   step partition_trunk make partition-check-trunk

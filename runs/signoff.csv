@@ -1,0 +1,16 @@
+name,figure,value
+rdu_partition,bench_bf16_elements_per_cycle,16
+rdu_partition,bench_cycles,1016
+rdu_partition,bench_fp32_elements_per_cycle,8
+rdu_partition,cell_area_um2,4589.86
+rdu_partition,core_area_um2,12615.8
+rdu_partition,die_area_um2,12859.6
+rdu_partition,excepted_endpoints,0
+rdu_partition,exceptions,2
+rdu_partition,hold_slack_ns,0.005561
+rdu_partition,period_ns,0.943
+rdu_partition,power_mw,74.8638
+rdu_partition,setup_slack_ns,0.008057
+rdu_partition,synth_cells,33203
+rdu_partition,timed_endpoints,24050
+rdu_partition,wire_length_um,256239
