@@ -6,8 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundaries, the clock and power plans, and the design's own hazards.
 Each fault below was shown with a failing case, and the plan was changed as
 the fix says. A later reading of the plan and the requirements added DR-7
-and DR-8, and the first full pass of both levels to GDS added DR-9 and
-DR-10. The last column names the testbench run (``+test=NAME``) or the
+and DR-8, the first full pass of both levels to GDS added DR-9 and
+DR-10, and the second pass DR-11. The last column names the testbench run (``+test=NAME``) or the
 flow run that covers each finding.
 
 .. list-table::
@@ -159,10 +159,29 @@ flow run that covers each finding.
        route of the first full pass overflowed by 61,538 gcell edges,
        almost all on vertical layers over partition 1 (x 180 to 240 um).
      - high
-     - Open. The row pins are to be spread over the whole north edge in
-       the order of the result FIFOs' inputs, which gives the crossing
-       three quarters of 1,770 M7 tracks, and the partition and the top
-       built again. Until then the top is routed with its congestion
-       allowed and three detailed routing iterations, so that it reaches
-       GDS and sign-off with its violations counted.
-     - The top's global route of run tincal_rdu-route-1.
+     - The row pins now lie in 41 groups of eight, in bit order from west
+       to east, over the whole north edge (run rdu_partition-route-3). Two
+       router behaviours kept the crossing congested after that (DR-11).
+     - The top's global route of run tincal_rdu-route-1, and that of run
+       tincal_rdu-route-2.
+   * - DR-11
+     - With the row pins spread, the top's global route still overflowed
+       by 55,021 edges over the upper partitions with M7 6.6% used. The
+       global router blocks the top routing layer over any macro that
+       obstructs the layer below it, so with M7 as the top layer it
+       removed M7 over the partitions, whose abstract obstructs M1 to M6.
+       It also counts each minimum-width blockage on a reserved M7 track
+       as two tracks. The tree builder, for its part, spans one H-tree
+       over all of the top's registers, so its branch points fell in the
+       channels and its nets crossed the partitions east to west, where
+       the top has no horizontal layer.
+     - high
+     - For the global route alone, M8 becomes the top layer under an
+       obstruction over the whole outline, and the reserved-track
+       blockages give way to an M7 adjustment that takes the reserved
+       quarter; the blockages are back before detailed routing, which
+       keeps M7 as its top layer (``flow/tincal_rdu/setup.tcl``). The
+       register tree is built below one tap for each region (strip, column,
+       channels), and each tap is delayed by buffers to the mean arrival of
+       the partitions' registers (``flow/tincal_rdu/clocks.tcl``).
+     - The top's global route and clock tree of run tincal_rdu-route-2.

@@ -1,6 +1,10 @@
 include = "signoff/tincal_rdu.limits.toml"
 design = "design.json"
 
+# The top is four partitions and 45,000 cells of its own: every tool's
+# time-out is tripled.
+patience = 3
+
 # Folder of the partition's abstract and timing views; -D partition_views=...
 # points a run at another copy.
 [vars]

@@ -19,7 +19,8 @@ detach_top_clocks
 # each. A tree buffer under each of them overfilled the west column, and
 # made every gate's clock arrive a buffer earlier than its registers', which
 # its enable path paid for. Those gates drive their flops directly.
-set tree_nets [list core_clk fab_clk]
+puts "Clock taps by region"
+set tree_nets [concat [split_clock_regions core_clk] [list fab_clk]]
 set direct 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {

@@ -133,15 +133,46 @@ proc attach_ram_clocks { } {
   }
 }
 
+# Return the location of a net's driver in database units: the driving pin,
+# or the middle of the port's first pin shape
+proc net_source_xy { net } {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    lassign [$driver getAvgXY] found x y
+    return [list $x $y]
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Place a cell at a point, pulled inside the core
+proc place_in_core { inst x y } {
+  set core [[ord::get_db_block] getCoreArea]
+  set margin 2000
+  set x [expr { max([$core xMin] + $margin, min([$core xMax] - $margin, round($x))) }]
+  set y [expr { max([$core yMin] + $margin, min([$core yMax] - $margin, round($y))) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Hang each partition on the tree net whose arrival lets the partition's
 # registers meet the top's. A partition's own tree takes latency ps at this
 # corner, so its clock pin must arrive that much before the top's mean
-# register arrival. Each pin gets a buffer beside it.
-proc attach_partition_clocks { latency } {
+# register arrival. Each pin gets a buffer beside it, and that buffer a
+# driver beside the source net's own driver, so that the long wire to the
+# partition loads a buffer of its own and not the tree. Hung on the tree's
+# nets directly, three such wires on the root net delayed every top
+# register by 70 to 130 ps (run tincal_rdu-route-1).
+proc attach_partition_clocks { latency { from_root 0 } } {
   set block [ord::get_db_block]
   set top_mean [mean_clock_arrival core_clk slow]
-  # a BUFx12 and its wire to the pin, estimated
-  set buffer_delay 30.0
+  if { $from_root } {
+    # the earliest the partitions can be clocked: every buffer from the root
+    set top_mean -1000.0
+  }
+  # three BUFx12 and their wires to the pin, estimated
+  set buffer_delay 60.0
   set target [expr { $top_mean - $latency - $buffer_delay }]
   puts [format "Partition clock pins: top mean arrival %.1f ps, partition latency %.1f ps, target at the source %.1f ps" \
     $top_mean $latency $target]
@@ -171,8 +202,24 @@ proc attach_partition_clocks { latency } {
     }
     lassign [$iterm getAvgXY] found x y
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set buffer [add_clock_buffer BUFx12_ASAP7_75t_L $best [list $iterm] $x [expr { $y + 2 * $row_height }] \
+    set near [add_clock_buffer BUFx12_ASAP7_75t_L $best [list $iterm] $x [expr { $y + 2 * $row_height }] \
       "partition_[$inst getId]"]
+    # a repeater at the strip's south edge above the pin, where the wire
+    # turns from the strip's M6 to M7 over the partitions
+    set strip_y0 [lindex [dict get [top_regions] strip] 1]
+    set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+    set mid_y [expr { ($strip_y0 + 2.0) * $dbu }]
+    set mid [add_clock_buffer BUFx12_ASAP7_75t_L $best [list [$near findITerm A]] $x $mid_y \
+      "partition_mid_[$inst getId]"]
+    [$near findITerm A] disconnect
+    [$near findITerm A] connect [[$mid findITerm Y] getNet]
+    place_in_core $mid $x $mid_y
+    lassign [net_source_xy $best] source_x source_y
+    set buffer [add_clock_buffer BUFx12_ASAP7_75t_L $best [list [$mid findITerm A]] $source_x $source_y \
+      "partition_drive_[$inst getId]"]
+    [$mid findITerm A] disconnect
+    [$mid findITerm A] connect [[$buffer findITerm Y] getNet]
+    place_in_core $buffer $source_x $source_y
     lappend ::partition_clock_buffers [list $inst $buffer $best_arrival]
   }
 
@@ -197,8 +244,15 @@ proc attach_partition_clocks { latency } {
       set input [$buffer findITerm A]
       $input disconnect
       $input connect $best
-      puts [format "  %-40s pin %+.1f ps off, fed from %s (%.1f ps)" [$inst getName] $error \
-        [$best getName] $best_arrival]
+      lassign [net_source_xy $best] source_x source_y
+      place_in_core $buffer $source_x $source_y
+      if { $from_root } {
+        puts [format "  %-40s pin at %.1f ps, fed from %s (%.1f ps)" [$inst getName] \
+          [pin_arrival [sta::find_pin [$inst getName]/core_clk]] [$best getName] $best_arrival]
+      } else {
+        puts [format "  %-40s pin %+.1f ps off, fed from %s (%.1f ps)" [$inst getName] $error \
+          [$best getName] $best_arrival]
+      }
       lappend entries [list $inst $buffer $best_arrival]
     }
     set ::partition_clock_buffers $entries
@@ -232,3 +286,173 @@ proc partition_latency { } {
   return $latency
 }
 
+
+# Split the register tree by region
+# The tree builder spans one H-tree over the bounding box of all sinks, so
+# its branch points fell in the channels and its nets crossed the partitions
+# east to west, where the top has no horizontal layer (M6 belongs to the
+# partitions, M8 to the supply). Each region, the north strip, the west
+# column and the channels, gets a tap buffer of its own at the middle of its
+# sinks, and the tree builder builds one tree below each tap. The taps of
+# the column and the channels are driven from beside the clock port, so that
+# their long wires load a buffer and not the port. Returns the tap nets.
+proc split_clock_regions { net_name } {
+  set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  set root [$block findNet $net_name]
+  set regions [top_regions]
+  lassign [dict get $regions strip] strip_x0 strip_y0 strip_x1 strip_y1
+  lassign [dict get $regions column] column_x0 column_y0 column_x1 column_y1
+
+  # the channels' crossing: between the partition columns and rows
+  set lefts {}
+  set bottoms {}
+  foreach inst [partition_insts] {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lappend lefts [list $x0 $x1]
+    lappend bottoms [list $y0 $y1]
+  }
+  set lefts [lsort -real -index 0 $lefts]
+  set bottoms [lsort -real -index 0 $bottoms]
+  set channel_x [expr { ([lindex $lefts 0 1] + [lindex $lefts end 0]) / 2.0 }]
+  set channel_y [expr { ([lindex $bottoms 0 1] + [lindex $bottoms end 0]) / 2.0 }]
+
+  # sort the sinks by region
+  set groups [dict create strip {} column {} channel {}]
+  foreach iterm [$root getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr { $x / $dbu }]
+    set y [expr { $y / $dbu }]
+    if { $y >= $strip_y0 } {
+      dict lappend groups strip $iterm
+    } elseif { $x < $column_x1 } {
+      dict lappend groups column $iterm
+    } else {
+      dict lappend groups channel $iterm
+    }
+  }
+
+  # the port's place
+  lassign [net_source_xy $root] port_x port_y
+
+  set taps {}
+  dict for { region iterms } $groups {
+    if { [llength $iterms] == 0 } {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { $sum_x / [llength $iterms] }]
+    set y [expr { $sum_y / [llength $iterms] }]
+    switch $region {
+      strip {
+        set y [expr { max($y, ($strip_y0 + 2.0) * $dbu) }]
+      }
+      column {
+        set x [expr { ($column_x0 + $column_x1) / 2.0 * $dbu }]
+      }
+      channel {
+        set x [expr { $channel_x * $dbu }]
+        set y [expr { $channel_y * $dbu }]
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    if { $region eq "strip" } {
+      set source $root
+    } else {
+      set drive [add_clock_buffer BUFx12_ASAP7_75t_L $root {} $port_x $port_y "${region}_drive"]
+      place_in_core $drive $port_x $port_y
+      set source [[$drive findITerm Y] getNet]
+    }
+    set tap [add_clock_buffer BUFx12_ASAP7_75t_L $source $iterms $x $y "${region}_tap"]
+    place_in_core $tap $x $y
+    set tap_net [[$tap findITerm Y] getNet]
+    lappend taps [$tap_net getName]
+    puts [format "  %-8s %5d sinks, tap at (%.1f, %.1f) um" $region [llength $iterms] \
+      [expr { $x / $dbu }] [expr { $y / $dbu }]]
+  }
+  return $taps
+}
+
+# Return the mean arrival in ps of the registers below a tap net
+proc tap_mean_arrival { net } {
+  set sum 0.0
+  set count 0
+  foreach entry [clock_tree_nets $net] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if { [$iterm isOutputSignal] || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin == "NULL" } {
+        continue
+      }
+      set sum [expr { $sum + [pin_arrival $pin] }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "no registers below [$net getName]"
+  }
+  return [expr { $sum / $count }]
+}
+
+# Delay each region's tap until its registers' mean arrival reaches a target
+# The partitions hang on the root through three buffers and their own tree
+# of about 217 ps at SS, so their registers arrive later than the top's own.
+# Buffers between each tap and its source bring the top's registers to the
+# partitions' mean arrival, less a margin, at most twelve a tap.
+proc delay_region_taps { target } {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  puts [format "Region taps delayed towards %.1f ps" $target]
+  foreach region { strip column channel } {
+    set tap [$block findInst "clkbuf_${region}_tap"]
+    if { $tap == "NULL" } {
+      continue
+    }
+    set tap_net [[$tap findITerm Y] getNet]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [tap_mean_arrival $tap_net]
+    set start $mean
+    set added 0
+    lassign [$tap getLocation] x y
+    while { $mean < $target - 10.0 && $added < 12 } {
+      set input [$tap findITerm A]
+      set source [$input getNet]
+      incr added
+      set delay [add_clock_buffer BUFx4_ASAP7_75t_L $source [list $input] $x \
+        [expr { $y + (($added % 2) ? 1 : -1) * $row_height }] "${region}_delay_$added"]
+      $input disconnect
+      $input connect [[$delay findITerm Y] getNet]
+      place_in_core $delay $x [expr { $y + (($added % 2) ? 1 : -1) * $row_height }]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set mean [tap_mean_arrival $tap_net]
+    }
+    puts [format "  %-8s registers from %.1f to %.1f ps with %d delay buffers" $region $start $mean $added]
+  }
+}
+
+# Mean arrival of the partitions' registers: clock pin plus latency
+proc partition_register_mean { latency } {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach inst [find_macro_insts rdu_partition] {
+    set sum [expr { $sum + [pin_arrival [sta::find_pin [$inst getName]/core_clk]] + $latency }]
+    incr count
+  }
+  return [expr { $sum / $count }]
+}

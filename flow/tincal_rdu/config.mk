@@ -109,17 +109,16 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
 # routing
-# The lower partitions' outputs cross the upper partitions on M7 alone, in
-# the 40 um band above their pin cluster, and overflow there (DR-10). Until
-# the partition's pins are spread, the top is routed with its congestion and
-# one detailed routing pass, so that it reaches GDS and sign-off with its
-# violations counted. The congested global route ends the step early with
-# its database written, because the step's later incremental routes accept
-# no congestion, and detail.tcl routes globally once more for the guides.
+# The global route sees M7 over the partitions only with M8 as its top layer
+# (route.tcl). Should it still end with overflow, the step's database is
+# written on the failure, the incremental repair is left out, and detail.tcl
+# routes globally once more with the congestion allowed, so that the top
+# reaches GDS and sign-off with its violations counted. The detailed router
+# stops after 20 passes at most, so that a top that does not converge still
+# ends within the session.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_DETAIL_ROUTE_TCL         = $(TOP_FLOW)/detail.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/report.tcl

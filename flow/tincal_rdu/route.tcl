@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 
-# Keep the clock trunks on M6 and M7
-set_routing_layers -clock M6-M7
+# Keep the clock trunks on M6 and M7, and let the router see M7 over the
+# partitions
+open_m7_over_partitions
 

@@ -48,3 +48,73 @@ proc overlap_area { a b } {
   set dy [expr { min($ay1, $by1) - max($ay0, $by0) }]
   return [expr { $dx > 0 && $dy > 0 ? $dx * $dy : 0.0 }]
 }
+
+# Let the global router see M7 over the partitions
+# The global router blocks the top routing layer over a macro that obstructs
+# the layer below it, so with M7 as the top layer it took M7 away over the
+# partitions, whose abstract obstructs M1 to M6, and routed the crossings on
+# blocked M3 and M5 instead: 55,021 edges of overflow with M7 6.6% used
+# (run tincal_rdu-route-2). For the global route alone, M8 becomes the top
+# layer with an obstruction over the whole outline, so that the router puts
+# nothing on it, and M7 stays free over the partitions.
+# The router also counts each minimum-width blockage on a reserved M7 track
+# as two tracks, with the spacing on both sides, which left one or two of
+# about nine tracks a gcell over the partitions: the crossings then still
+# overflowed by 25,300 edges. For the global route the blockages give way to
+# an M7 adjustment that takes the reserved quarter as well as the usual
+# quarter; the detailed router routes with the blockages in place. The
+# layers are those of the flow's settings (MIN_ROUTING_LAYER,
+# MIN_CLK_ROUTING_LAYER and MAX_ROUTING_LAYER).
+proc open_m7_over_partitions { } {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set die [$block getDieArea]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if { [[$obstruction getBBox] getTechLayer] eq $m7 } {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  odb::dbObstruction_create $block $m8 [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  set_routing_layers -signal M2-M8 -clock M6-M7
+  # 1 - 0.75 * 0.75: the reserved quarter, then the platform's margin of 0.25
+  set_global_routing_layer_adjustment M7 0.4375
+  puts "Global routing with M8 obstructed, M7 free over the partitions, and $removed reserved-track blockages\
+    replaced by an M7 adjustment of 0.4375"
+}
+
+# Put the reserved-track blockages back, take the M8 obstruction away and
+# give the routers M7 as their top layer
+proc close_m7_over_partitions { } {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set removed 0
+  set reserved 0
+  foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if { $layer eq $m8 } {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    } elseif { $layer eq $m7 } {
+      incr reserved
+    }
+  }
+  if { $reserved == 0 } {
+    set die [$block getDieArea]
+    set tracks [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+    set half_width [expr { [$m7 getWidth] / 2 }]
+    for { set index 0 } { $index < [llength $tracks] } { incr index 4 } {
+      set track_x [lindex $tracks $index]
+      odb::dbObstruction_create $block $m7 [expr { $track_x - $half_width }] [$die yMin] \
+        [expr { $track_x + $half_width }] [$die yMax]
+      incr reserved
+    }
+    puts "Restored $reserved reserved-track blockages on M7"
+  }
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M7 0.25
+  puts "Removed $removed M8 obstructions; signals on M2 to M7, clocks on M6 and M7, $reserved M7 tracks reserved"
+}

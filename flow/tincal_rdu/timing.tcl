@@ -12,10 +12,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals core_clk
 
-# Hang the buffer macros and partitions on the tree
+# Hang the buffer macros on the register tree and the partitions on the
+# root, then delay the top's region taps to the partitions' registers
 set latency [partition_latency]
 attach_ram_clocks
-attach_partition_clocks $latency
+attach_partition_clocks $latency 1
+estimate_parasitics -placement
+set partition_mean [partition_register_mean $latency]
+puts [format "Partition registers at %.1f ps on average" $partition_mean]
+delay_region_taps [expr { $partition_mean - 20.0 }]
 global_connect
 detailed_placement
 
