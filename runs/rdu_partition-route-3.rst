@@ -70,3 +70,9 @@ partition routes. The picture of the routed partition is
 ``runs/rdu_partition_routed.png`` (``make partition-image
 CHECK_ODB=6_final.odb IMAGE=runs/rdu_partition_routed.png``): the row pins
 now run along the whole north edge.
+
+The floorplan check of CI (``scripts/check_floorplan.tcl``, ``make
+partition-check-floorplan``) now holds the row pins to their groups of
+eight. On the placed partition of this run it passed (0 misplaced); on the
+placed partition of run rdu_partition-route-2, with the pins of the old
+rule, it failed with 310 row pins misplaced.

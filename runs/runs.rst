@@ -138,3 +138,23 @@ folder under the run's name.
      - 61,456
      - 382,156 at 90% of the first pass
      - 274.536 x 329.400 um, region 33.2%, SLVT 18.0%
+   * - rdu_partition-route-3
+     - rdu_partition
+     - 653e9c8
+     - GDS and views
+     - +8.1
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 4,590 um2 of cells, 54.7% of the core with macros
+   * - rdu_partition-signoff-3
+     - rdu_partition
+     - 73e85de
+     - sign-off run, SIGNOFF PASS
+     - +8.1
+     - 0
+     - +5.6
+     - 0
+     - 0 (deck)
+     - 27 checks pass, recorded in runs/signoff.csv

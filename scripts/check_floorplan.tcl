@@ -109,7 +109,13 @@ foreach inst $macros {
 puts "Pins"
 set off_north 0
 set misplaced 0
-set middle [expr { ([$core xMin] + [$core xMax]) / 2.0 }]
+# The row outputs lie in groups of eight over the whole edge, in the order
+# row_valid, row_flags, row_credit, row_sum[0] upwards (flow/rdu_partition/io.tcl)
+set row_pins 325
+set row_groups [expr { ($row_pins + 7) / 8 }]
+set row_from [expr { [$core xMin] + 1.0 * $dbu }]
+set row_pitch [expr { ($lanes * $slice - 2.0 * $dbu) / $row_groups }]
+set tolerance [expr { 0.1 * $dbu }]
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in { POWER GROUND } } {
     continue
@@ -125,7 +131,13 @@ foreach bterm [$block getBTerms] {
     set lane [expr { $bit / 16 }]
     set ok [expr { $x >= [$core xMin] + $lane * $slice && $x <= [$core xMin] + ($lane + 1) * $slice }]
   } elseif { [string match row_* $name] } {
-    set ok [expr { abs($x - $middle) <= $slice }]
+    if { [regexp {^row_sum\[(\d+)\]} $name -> bit] } {
+      set group [expr { (5 + $bit) / 8 }]
+    } else {
+      set group 0
+    }
+    set from [expr { $row_from + $group * $row_pitch }]
+    set ok [expr { $x >= $from - $tolerance && $x <= $from + $row_pitch + $tolerance }]
   } else {
     set ok 1
   }
@@ -135,7 +147,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 check { $off_north == 0 } "every signal pin on the north edge ($off_north elsewhere)"
-check { $misplaced == 0 } "payload pins above their lanes and row pins above the resolver ($misplaced misplaced)"
+check { $misplaced == 0 } "payload pins above their lanes and row pins in their groups of eight ($misplaced misplaced)"
 
 # scan flops and chains
 puts "Scan"

@@ -143,9 +143,15 @@ read_sdc $sdc_file
 # which would leave every gated register of both levels untimed. Free, the
 # enable lets both the shift and the capture paths be timed at the shift
 # mode's clock.
+# The tester drives it in step with core_clk, with the budget of the shift
+# mode's resets; without one, its 27,622 shift enable pins read as
+# unconstrained endpoints (run tincal_rdu-route-1).
 if { $mode eq "shift" } {
   unset_case_analysis [get_ports scan_en]
-  puts "  scan_en left free in shift mode"
+  set tester [at_mean_arrival core_clk]
+  set_input_delay {*}$tester -max 2000 [get_ports scan_en]
+  set_input_delay {*}$tester -min 0 [get_ports scan_en]
+  puts "  scan_en left free in shift mode, driven 2000 ps after core_clk"
 }
 foreach clock [all_clocks] {
   if { ![get_property $clock is_propagated] } {
