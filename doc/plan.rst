@@ -315,7 +315,10 @@ and the AHB pins and registers sit on the north edge east of the macros.
 Inside a partition each lane is a vertical slice a quarter of the width
 wide, with its two macros stacked at the south end and their pins facing
 the lane's logic. The dispatch inputs, the resolver and the row outputs lie
-along the north edge.
+along the north edge. The row output pins stand in groups of eight, in bit
+order from west to east, over the whole edge, so that the lower
+partitions' rows cross the upper partitions on M7 spread over their width
+(DR-10).
 
 Outlines and RTL freeze
 -----------------------
@@ -349,7 +352,14 @@ Clock tree and power
 The ``core_clk`` root is at the middle of the strip's north edge. Its trunk
 runs on M6 and M7 to the top's register groups and to each partition's
 clock pin in the middle of its north edge, and on M5 and M6 inside a
-partition. The SRAM clock pins hang on the register tree. The targets are
+partition. The SRAM clock pins hang on the register tree. At the top the
+register tree is built below one tap for each region (strip, west column,
+channels), so that no branch crosses a partition east to west, where the
+top has no horizontal layer. Each partition's clock pin is driven from the
+root through a buffer beside the root, a repeater at the strip's south
+edge and a buffer beside the pin, and each region's tap is delayed by
+buffers to the mean arrival of the partitions' registers (DR-11). The
+targets are
 an insertion delay of at most 595 ps and a skew of at most 100 ps over
 every ``core_clk`` register and macro of both levels.
 

@@ -114,11 +114,12 @@ export CAP_MARGIN  = 20
 # written on the failure, the incremental repair is left out, and detail.tcl
 # routes globally once more with the congestion allowed, so that the top
 # reaches GDS and sign-off with its violations counted. The detailed router
-# stops after 20 passes at most, so that a top that does not converge still
-# ends within the session.
+# stops after its iterations 0 and 1: on 4,332 edges of overflow the first
+# left 27,008 violations after 47 minutes, and each takes about 45 minutes
+# (run tincal_rdu-route-2).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_DETAIL_ROUTE_TCL         = $(TOP_FLOW)/detail.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/report.tcl

@@ -15,15 +15,15 @@ The design is **not signed off**. The RTL is frozen (commit 140494b), and
 the outlines derived from it are in `doc/plan.rst` ("Outlines and RTL
 freeze"): the partition is 113.40 x 113.40 um (12,859.56 um2) and the
 block 274.536 x 329.400 um (90,432.2 um2). The partition is routed to GDS
-with its views, and its sign-off run ends SIGNOFF OPEN: 25 checks pass, and
-setup slack and slew on the shift enable's tree are open. The top has been
-through its clock tree, and its global route overflows where the lower
-partitions' row outputs cross the upper partitions (DR-10). Its routing is
-bounded so that it can reach GDS with the violations counted, but its
-detailed route had not ended (382,156 violations at 90% of its one pass),
-so the top has no routed database or GDS yet and its sign-off run has not
-been made. Every open item is listed in
-`signoff/pending` with its figure and in the run records under `runs/`.
+with its views, and its sign-off run ends **SIGNOFF PASS** (27 checks, run
+rdu_partition-signoff-3). The top is built on those views with its row
+crossings spread (DR-10) and M7 opened to the global router over the
+partitions (DR-11); its global route ends with 4,332 gcell edges of
+overflow, and its detailed route with 27,008 violations after the first of
+its two passes (run tincal_rdu-route-2). Until the top's run record says
+otherwise, the top has no GDS and no sign-off run. Every open item is
+listed in `signoff/pending` with its figure and in the run records under
+`runs/`.
 
 ## Targets and results
 
@@ -32,28 +32,28 @@ been made. Every open item is listed in
 | BF16 elements per cycle | at least 16 | 16.0 | testbench `workload`, de8af3b |
 | FP32 elements per cycle | at least 8 | 8.0 | testbench `workload`, de8af3b |
 | Testbench runs on RTL | all pass | 12 of 12 at both levels | `signoff --only design,bench`, 140494b |
-| Line and branch coverage | 90% | passed (3 of 3 items), in CI | rdu_partition-signoff-2, 2326064 |
-| Mutants caught | 85% all, 70% control | passed; survivors listed | mutants-1, rdu_partition-signoff-2 |
-| Partition setup / hold at sign-off | no violation | -11.0 ps (shift enable tree) / +5.8 ps | rdu_partition-signoff-2, 2326064 |
-| Partition `core_clk` latency, skew | at most 595 ps, 100 ps | 235.6 ps, 41.7 ps | rdu_partition-signoff-2, 2326064 |
-| Partition power, static drop | drop at most 1% | 74.9 mW, 0.868% (fed at its 21 M6 pin shapes per rail) | rdu_partition-signoff-2, 2326064 |
-| Partition DRC, LVS, routing | clean | pass (deck on 36 of 144 windows, traced LVS) | rdu_partition-signoff-2, 2326064 |
-| Partition utilization | 52%, square | 51.6% of the outline, 113.40 um side | rdu_partition-route-2, bb3d5f9 |
+| Line and branch coverage | 90% | 99.6% / 99.1% (partition), in CI | rdu_partition-signoff-3, 73e85de |
+| Mutants caught | 85% all, 70% control | 96.7% / 90.0% (partition); survivors listed | mutants-1, rdu_partition-signoff-3 |
+| Partition setup / hold at sign-off | no violation | +8.1 ps / +5.6 ps (worst corners) | rdu_partition-signoff-3, 73e85de |
+| Partition `core_clk` latency, skew | at most 595 ps, 100 ps | 239.3 ps, 43.2 ps | rdu_partition-signoff-3, 73e85de |
+| Partition power, static drop | drop at most 1% | 74.9 mW, 0.931% (fed at its 21 M6 pin shapes per rail) | rdu_partition-signoff-3, 73e85de |
+| Partition DRC, LVS, routing | clean | pass: deck on 36 of 144 windows, 11,807 markers in 14 rules that stock blocks break too, traced LVS | rdu_partition-signoff-3, 73e85de |
+| Partition utilization | 52%, square | 51.6% of the outline at synthesis, 113.40 um side | rdu_partition-route-3, 653e9c8 |
 | Block outline | 1.2:1, channels at most 12 um | 274.536 x 329.400 um, channels 10.152 and 10.260 um | tincal_rdu-route-1, 34b3017 |
 | Top region fill | about half | 33.2% (strip height set by the upright buffer macros, DR-9) | tincal_rdu-route-1, 34b3017 |
-| Top setup / hold after clock tree | no violation | -13.3 ps / +14.5 ps (SS), +8.8 ps hold (FF), estimated wires | tincal_rdu-route-1, 34b3017 |
-| Top `core_clk` insertion, skew | at most 595 ps, 100 ps | top registers 403.7 to 655.1 ps (estimate); missed | tincal_rdu-route-1, 34b3017 |
-| Top global route overflow | zero | 61,456 gcell edges (DR-10) | tincal_rdu-route-1, 34b3017 |
-| Top detailed route | no violation | 382,156 at 90% of one pass, not ended | tincal_rdu-route-1, 5560a74 |
+| Top setup / hold after clock tree | no violation | -50.5 ps / +10.2 ps (SS), +9.9 ps hold (FF), estimated wires | tincal_rdu-route-2, 8654f42 |
+| Top `core_clk` insertion, skew | at most 595 ps, 100 ps | top registers 326.9 to 507.0 ps, partitions' about 365 to 417 ps (estimate): skew missed | tincal_rdu-route-2, 8654f42 |
+| Top global route overflow | zero | 4,332 gcell edges (was 61,456; DR-10, DR-11) | tincal_rdu-route-2, 8654f42 |
+| Top detailed route | no violation | 27,008 after the first pass | tincal_rdu-route-2, 8654f42 |
 | Cells, block | about 112,000 | 166,288 at synthesis | first-synthesis |
 | SRAM macros | 36 | 36 | first-synthesis |
 | SLVT share | at most 25% | partition 20.3% (routed), top 18.0% (after its clock tree), block 19.7% | `make vt-share`, rdu_partition-route-2 and tincal_rdu-route-1 |
-| Clock trunk segments below their layers | zero | partition 28 (136.6 um on M4) | rdu_partition-route-2, `make partition-check-trunk` |
+| Clock trunk segments below their layers | zero | partition 8 (4.0 um of M4 jogs) | rdu_partition-route-3, `make partition-check-trunk` |
 | Pin-dense cells without padding | zero | partition 0 of 8,849 (routed), top 0 of 17,143 (after its clock tree) | `make partition-check-padding`, `make top-check-padding` |
 | Shapes on reserved M7 tracks | zero | top 0 after its clock tree (no routing yet) | `make top-check-tracks`, tincal_rdu-route-1 |
-| Scan shift through every chain | all chains | partition 4 of 4 pass (1,006, 940, 1,409 and 1,064 flops) | `make scan-shift-partition`, rdu_partition-route-2 |
+| Scan shift through every chain | all chains | partition 4 of 4 pass (1,006, 940, 1,409 and 1,064 flops) | `make scan-shift-partition`, rdu_partition-route-3 |
 | No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, 140494b |
-| Sign-off runs of both levels | SIGNOFF PASS | partition SIGNOFF OPEN; top not run | rdu_partition-signoff-2 |
+| Sign-off runs of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top not yet run | rdu_partition-signoff-3 |
 
 ## Running it
 
