@@ -112,3 +112,71 @@ the outline. A route to convergence would not have ended within the
 session, so the router stops after its iterations 0 and 1
 (``DETAILED_ROUTE_END_ITERATION = 1``), and the top reaches GDS and its
 sign-off run with the violations counted.
+
+Routed top
+----------
+
+``make top-finish`` took 127 minutes from the global route on (the
+detailed route 120 of them). The detailed router ended its second pass
+with 3,833 violations and 596,864 um of wire. The flow's final report,
+with its own extraction at both corners::
+
+  Slack of the routed top
+    slow   setup WNS   -219.0 TNS   -51451.3   hold WNS    -36.1 TNS     -273.1
+    fast   setup WNS     87.1 TNS        0.0   hold WNS    -29.8 TNS     -748.8
+
+The global route ended with overflow, so the step's repair on global-route
+wires did not run, and the detours of the congested crossings came to the
+final timing unrepaired. At SS the top's registers receive ``core_clk`` at
+335.5 to 512.5 ps, and the partitions' clock pins at 133.2 to 228.5 ps
+(their registers at about 350 to 445 ps). The flow's own drop analysis,
+which feeds the top's grid at its M9 pins and loads it with the top's cells
+and buffer macros alone (39.8 mW), read 4.03% on VDD and 2.70% on VSS.
+
+The layout picture is ``runs/tincal_rdu_routed.png`` (``make top-image
+TOP_CHECK_ODB=6_final.odb TOP_IMAGE=runs/tincal_rdu_routed.png``, with the
+colours of tincal_rdu-place-3): the rounding band (red) runs along the
+strip's south edge above the partitions, the result FIFOs (purple) east of
+the buffer macros, the header array (orange) in the west column.
+
+Project checks on the routed top
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make top-check-trunk``
+     - 53 trunk segments below M6 (M3 to M5 jogs), 3,623.6 um of trunk on
+       M7 and 2,895.7 um on M6: failed
+   * - ``make top-check-padding``
+     - 0 of 17,143 pin-dense cells without a free site: passed
+   * - ``make top-check-tracks``
+     - 1,659 shapes on reserved M7 tracks (534 wires, 1,083 vias, 42
+       patches), beside the 1,073 blockages that the detailed router had:
+       failed
+   * - ``make vt-share``
+     - SLVT 20.2% of the partition's cells, 17.9% of the top's, 19.6% of
+       the block's 181,874: passed
+   * - ``make utilization``
+     - top core 72.1% with the macros; strip 20.5% of its free area, column
+       37.8%: reported
+   * - ``make clock-insertion`` (flat, func, SS, both netlists with their
+       extracted parasitics)
+     - insertion 548.9 ps (at most 595), skew 206.5 ps (at most 100):
+       failed. Top 356.6 to 548.9 ps; partitions 0 and 1 at 342.4 to 415.0
+       ps, partitions 2 and 3 at 416.0 to 514.1 ps; latest sink a header
+       register (``row_selected[75]``), earliest a bank macro of partition 0
+   * - ``make flat-timing``, func, SS
+     - setup -202.1 ps (884 endpoints, TNS -47,102.1 ps), hold -23.2 ps (4
+       endpoints): failed
+   * - ``make scan-shift-top``
+     - all 17 chains pass (16 of 575 to 578 flops on ``core_clk``, one of
+       94 on ``fab_clk``), 2,243 cycles
+
+Flat timing in the other corner and mode (``make flat-timing``): func FF
+setup +76.7 ps, hold -18.1 ps (58 endpoints); shift SS setup +4,769.4 ps,
+hold -74.9 ps (29); shift FF setup +5,914.9 ps, hold -42.9 ps (88); no
+unconstrained endpoint in either mode now that the freed ``scan_en`` has an
+input delay.

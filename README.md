@@ -41,17 +41,18 @@ listed in `signoff/pending` with its figure and in the run records under
 | Partition utilization | 52%, square | 51.6% of the outline at synthesis, 113.40 um side | rdu_partition-route-3, 653e9c8 |
 | Block outline | 1.2:1, channels at most 12 um | 274.536 x 329.400 um, channels 10.152 and 10.260 um | tincal_rdu-route-1, 34b3017 |
 | Top region fill | about half | 33.2% (strip height set by the upright buffer macros, DR-9) | tincal_rdu-route-1, 34b3017 |
-| Top setup / hold after clock tree | no violation | -50.5 ps / +10.2 ps (SS), +9.9 ps hold (FF), estimated wires | tincal_rdu-route-2, 8654f42 |
-| Top `core_clk` insertion, skew | at most 595 ps, 100 ps | top registers 326.9 to 507.0 ps, partitions' about 365 to 417 ps (estimate): skew missed | tincal_rdu-route-2, 8654f42 |
+| Top setup / hold, routed | no violation | -219.0 ps / -36.1 ps (SS), -29.8 ps hold (FF), flow's extraction; flat: -202.1 ps setup | tincal_rdu-route-2, d25630b |
+| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 548.9 ps, 206.5 ps (flat, SS, extracted): skew missed | `make clock-insertion`, tincal_rdu-route-2 |
+| Flat timing of the block | no violation | func SS setup -202.1 ps, hold -23.2 ps; shift hold -74.9 ps (SS) | `make flat-timing`, tincal_rdu-route-2 |
 | Top global route overflow | zero | 4,332 gcell edges (was 61,456; DR-10, DR-11) | tincal_rdu-route-2, 8654f42 |
-| Top detailed route | no violation | 27,008 after the first pass | tincal_rdu-route-2, 8654f42 |
+| Top detailed route | no violation | 3,833 after its two passes | tincal_rdu-route-2, d25630b |
 | Cells, block | about 112,000 | 166,288 at synthesis | first-synthesis |
 | SRAM macros | 36 | 36 | first-synthesis |
-| SLVT share | at most 25% | partition 20.3% (routed), top 18.0% (after its clock tree), block 19.7% | `make vt-share`, rdu_partition-route-2 and tincal_rdu-route-1 |
-| Clock trunk segments below their layers | zero | partition 8 (4.0 um of M4 jogs) | rdu_partition-route-3, `make partition-check-trunk` |
-| Pin-dense cells without padding | zero | partition 0 of 8,849 (routed), top 0 of 17,143 (after its clock tree) | `make partition-check-padding`, `make top-check-padding` |
-| Shapes on reserved M7 tracks | zero | top 0 after its clock tree (no routing yet) | `make top-check-tracks`, tincal_rdu-route-1 |
-| Scan shift through every chain | all chains | partition 4 of 4 pass (1,006, 940, 1,409 and 1,064 flops) | `make scan-shift-partition`, rdu_partition-route-3 |
+| SLVT share | at most 25% | partition 20.2%, top 17.9%, block 19.6% (routed) | `make vt-share`, rdu_partition-route-3 and tincal_rdu-route-2 |
+| Clock trunk segments below their layers | zero | partition 8 (4.0 um of M4 jogs), top 53 | `make partition-check-trunk`, `make top-check-trunk`, route-3 and route-2 |
+| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 17,143 (routed) | `make partition-check-padding`, `make top-check-padding` |
+| Shapes on reserved M7 tracks | zero | top 1,659 (routed) | `make top-check-tracks`, tincal_rdu-route-2 |
+| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition`, `make scan-shift-top`, routed netlists |
 | No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, 140494b |
 | Sign-off runs of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top not yet run | rdu_partition-signoff-3 |
 
