@@ -158,3 +158,23 @@ folder under the run's name.
      - 0
      - 0 (deck)
      - 27 checks pass, recorded in runs/signoff.csv
+   * - tincal_rdu-route-2
+     - tincal_rdu
+     - d25630b
+     - GDS, detailed route bounded to two passes
+     - -219.0
+     - -51,451.3
+     - -36.1 (SS), -29.8 (FF)
+     - 4,332
+     - 3,833 (router)
+     - 274.536 x 329.400 um, core 72.1% with macros, SLVT 17.9%
+   * - tincal_rdu-signoff-1
+     - tincal_rdu
+     - c0527ac
+     - sign-off run, SIGNOFF FAIL
+     - -219.0
+     - 913 endpoints
+     - -64.9 (shift)
+     - 4,332
+     - 232 (deck, 185 windows)
+     - 19 checks pass; 11 fail, listed in signoff/pending

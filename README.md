@@ -16,14 +16,18 @@ the outlines derived from it are in `doc/plan.rst` ("Outlines and RTL
 freeze"): the partition is 113.40 x 113.40 um (12,859.56 um2) and the
 block 274.536 x 329.400 um (90,432.2 um2). The partition is routed to GDS
 with its views, and its sign-off run ends **SIGNOFF PASS** (27 checks, run
-rdu_partition-signoff-3). The top is built on those views with its row
-crossings spread (DR-10) and M7 opened to the global router over the
-partitions (DR-11); its global route ends with 4,332 gcell edges of
-overflow, and its detailed route with 27,008 violations after the first of
-its two passes (run tincal_rdu-route-2). Until the top's run record says
-otherwise, the top has no GDS and no sign-off run. Every open item is
-listed in `signoff/pending` with its figure and in the run records under
-`runs/`.
+rdu_partition-signoff-3). The top is routed to GDS on those views (run
+tincal_rdu-route-2), with the row crossings spread (DR-10) and M7 opened to
+the global router over the partitions (DR-11). Its global route still ends
+with 4,332 gcell edges of overflow, and its detailed route is bounded to two
+passes and leaves 3,833 violations. The top's sign-off run ends **SIGNOFF
+FAIL** with 19 checks passed (run tincal_rdu-signoff-1). It fails on slack
+(setup -219.0 ps), electrical, clocks, static drop (8.58%), DRC, routing,
+LVS shorts, equivalence at the partitions' scan inputs, structure, and the
+record. Every open item is listed in `signoff/pending` with its figure and
+in the run records under `runs/`.
+
+![Routed top](runs/tincal_rdu_routed.png)
 
 ## Targets and results
 
@@ -54,7 +58,9 @@ listed in `signoff/pending` with its figure and in the run records under
 | Shapes on reserved M7 tracks | zero | top 1,659 (routed) | `make top-check-tracks`, tincal_rdu-route-2 |
 | Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition`, `make scan-shift-top`, routed netlists |
 | No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, 140494b |
-| Sign-off runs of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top not yet run | rdu_partition-signoff-3 |
+| Sign-off runs of both levels | SIGNOFF PASS | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL (19 pass, 11 fail) | rdu_partition-signoff-3, tincal_rdu-signoff-1 |
+| Top power, static drop | drop at most 2% | 346.1 mW with the partitions, 8.58% VDD / 4.70% VSS at the 14 M9 pin shapes per rail | tincal_rdu-signoff-1 |
+| Top DRC, LVS, routing | clean | 232 DRC violations on 185 of 924 windows, 167 shorts, 4,300 router violations | tincal_rdu-signoff-1 |
 
 ## Running it
 
