@@ -26,3 +26,14 @@ set_input_delay {*}$fab -min 0 [get_ports {scan_in[16]}]
 # Shift setup at the scan outputs is for the shift mode to time, at the
 # tester's period.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Core reset release
+# In the shift mode the tester drives core_rst_n in step with core_clk, and
+# the reset synchronizer's clear pins, which take the pin directly in both
+# modes, then have a removal check against their clock (run
+# tincal_rdu-signoff-5 missed it by 15.5 ps at FF). The functional mode cuts
+# hold from the pin, since the release is resynchronized there; the flow
+# keeps the shift mode's tester timing instead, so that hold repair covers
+# that removal check.
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]

@@ -17,3 +17,18 @@ foreach region [$block getRegions] {
 
 # Pad every cell with five or more signal pins by one site on each side
 pad_dense_cells
+
+# Test-mode net
+# The flow's functional constraints hold test_mode at 0, and neither port
+# buffering nor repair_design reaches a net under case analysis. The net then
+# ran unbuffered from its pin on the north edge to the four partitions and
+# the core reset root (0.639 ns at the root's gates at SS, run
+# tincal_rdu-signoff-5). It is repaired here with the case analysis lifted,
+# which also reaches the nets that test_mode drives in the shift mode; the
+# other nets were repaired at the step before and stay as they are.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+set test_net [[ord::get_db_block] findNet test_mode]
+puts "test_mode net after repair: [llength [$test_net getITerms]] cell pins"

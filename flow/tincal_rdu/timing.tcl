@@ -24,8 +24,10 @@ puts [format "Partition registers at %.1f ps on average" $partition_mean]
 delay_region_taps [expr { $partition_mean - 20.0 }]
 
 # Size the directly driven gates, then bring the early port registers to
-# their mean
-size_direct_gates 70.0
+# their mean. The target is 60 ps at SS on placement wires: a target of 70
+# gave 63 to 80 ps on the routed wires of run tincal_rdu-route-8, where the
+# limit is 60 ps at TT (about 70 at SS).
+size_direct_gates 60.0
 delay_early_port_registers 30.0
 global_connect
 detailed_placement
