@@ -26,9 +26,12 @@ pad_dense_cells
 # tincal_rdu-signoff-5). It is repaired here with the case analysis lifted,
 # which also reaches the nets that test_mode drives in the shift mode; the
 # other nets were repaired at the step before and stay as they are.
-unset_case_analysis [get_ports test_mode]
-estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
-set test_net [[ord::get_db_block] findNet test_mode]
-puts "test_mode net after repair: [llength [$test_net getITerms]] cell pins"
+# route.tcl sources this file for the fence release and padding alone.
+if { ![info exists ::top_place_for_route] } {
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
+  set test_net [[ord::get_db_block] findNet test_mode]
+  puts "test_mode net after repair: [llength [$test_net getITerms]] cell pins"
+}

@@ -1,5 +1,6 @@
 # Tincal-RDU top, global routing settings
 
+set ::top_place_for_route 1
 source [file join [file dirname [info script]] place.tcl]
 
 # Keep the clock trunks on M6 and M7, and let the router see M7 over the
