@@ -121,14 +121,10 @@ export HOLD_SLACK_MARGIN = 10
 # the flow's stage reports.
 export SKIP_REPORT_METRICS = 1
 
-# Repair slews and loads with a margin below the library limits. The slew
-# margin is wider than the partition's: long nets in the crowded channels
-# extract with about a third more capacitance than the global route's
-# estimate (row net7958 of run tincal_rdu-route-8: 33.7 fF extracted, 22 fF
-# of it coupling to its neighbours, against about 26 fF estimated), and
-# their extracted slew at SS was up to 1.52 times the repair's target at a
-# margin of 20 (0.390 ns against 0.256 ns, run tincal_rdu-signoff-4).
-export SLEW_MARGIN = 40
+# Repair slews and loads with a margin below the library limits, as in the
+# partition. The global route's repair takes a wider slew margin
+# (route.tcl).
+export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
 # routing

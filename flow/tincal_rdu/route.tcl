@@ -14,3 +14,16 @@ open_m7_over_partitions
 # the platform's quarter kept for pin access cut to a tenth. The top has no
 # cell pins on M6, so that quarter is left out.
 set_global_routing_layer_adjustment M6 0.0
+
+# A wider slew margin for the repair on the global route's wires
+# Long nets in the crowded channels extract with about a third more
+# capacitance than the global route's estimate (row net7958 of run
+# tincal_rdu-route-8: 33.7 fF extracted, 22 fF of it coupling to its
+# neighbours, against about 26 fF estimated), and their extracted slew at SS
+# was up to 1.52 times the repair's target at a margin of 20 (0.390 ns
+# against 0.256 ns, run tincal_rdu-signoff-4). The margin stays at 20 for
+# placement: at 40 there, the repair put the lower partitions' row buffers
+# under their capture registers, and the rows then crossed the upper
+# partition in one band 20 um wide, where the global route overflowed by
+# 1,417 edges (run tincal_rdu-route-9).
+set ::env(SLEW_MARGIN) 40

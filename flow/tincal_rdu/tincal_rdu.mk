@@ -129,3 +129,16 @@ top-finish-trial:
 top-grt-pdn-trial:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/grt_pdn_trial.tcl RUN_LOG_NAME_STEM=5_1_grt_pdn_trial
+
+# Timing ECO on the routed top (flow/tincal_rdu/eco.tcl): repair on the
+# extracted wires of 5_route.odb, every signal net routed again, written as
+# 6_1_fill.odb, then the flow's final report and GDS from it. It starts
+# from the routed database each time, so it can be repeated.
+# The full route after the repair moves setup by a few ps, hence the margin.
+TOP_ECO_SETUP_MARGIN ?= 10
+.PHONY: top-eco
+top-eco:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	$(TOP_ORFS) do-6_report do-gds
