@@ -328,3 +328,13 @@ folder under the run's name.
      - 0
      - pass (deck, 185 windows)
      - 26 checks pass; open: slack, clocks, electrical, record
+   * - tincal_rdu-route-9
+     - tincal_rdu
+     - 31cb73f
+     - global route stopped: a row band over partition 1 overflowed
+     - -4.5 (tree)
+     - -6.9 (tree)
+     - +9.7 (FF, tree)
+     - trial 1,417
+     - not run
+     - 373 gated trees, 5,632 hold buffers at the tree

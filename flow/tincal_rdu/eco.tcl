@@ -41,9 +41,14 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# The global router follows every change from here; without it started,
+# the first threshold swap stopped the resizer with a segmentation fault in
+# the router's change callback.
+open_m7_over_partitions
+global_route -start_incremental
 
 # Slew and load are repaired by the flow on the global route's wires, with
-# a margin for what extraction adds (config.mk). Here the resizer has no
+# a margin for what extraction adds (route.tcl). Here the resizer has no
 # estimate of its own for the extracted nets (EST-0027) and falls back to
 # wire-load models: on the routed top of run tincal_rdu-route-8 it then put
 # 982 buffers on 837 nets, where sign-off reads 126 pins over their limit
@@ -87,6 +92,9 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+global_route -end_incremental
+close_m7_over_partitions
 
 # Route every signal net again, as the flow does, from a new global route
 # An incremental route of the changed nets alone, with the wires of the
