@@ -337,4 +337,4 @@ folder under the run's name.
      - +9.7 (FF, tree)
      - trial 1,417
      - not run
-     - 373 gated trees, 5,632 hold buffers at the tree
+     - 373 gated trees

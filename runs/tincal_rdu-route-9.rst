@@ -60,9 +60,9 @@ Placement and tree
 * The tree step built trees on 454 nets, 373 of them gated nets over 35 um
   of spread; 619 gates still drive their registers directly (525 ICGx2, 93
   ICGx3, 1 ICGx4). The column gates' registers arrived at 467.4 ps on
-  average at SS, after the other regions' (420 to 427 ps), so that the
-  tree's hold repair inserted 5,632 buffers (270 in route-8), most on the
-  header entries' inputs.
+  average at SS, after the other regions' (420 to 427 ps). The tree's hold
+  repair reported 5,632 buffers (270 in route-8's log); both tree
+  databases hold about 5,100 cells named ``hold*``, which was not resolved.
 * After the tree's repair, at SS with estimated wires: setup -4.5 ps (TNS
   -6.9), hold +19.8 ps; at FF hold +9.7 ps.
 

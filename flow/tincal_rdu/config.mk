@@ -105,6 +105,9 @@ export TNS_END_PERCENT      = 100
 
 # clock tree
 export PRE_CTS_TCL  = $(TOP_FLOW)/clock.tcl
+# Gated nets whose flops spread over more than this many um get a tree
+# below their gate (clock.tcl).
+export TOP_GATE_TREE_SPAN ?= 35
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # The port budgets count from the built tree, so the constraints are read
