@@ -338,3 +338,13 @@ folder under the run's name.
      - trial 1,417
      - not run
      - 373 gated trees
+   * - tincal_rdu-route-10
+     - tincal_rdu
+     - 1d9bbd1
+     - global route stopped: the same row band overflowed with the slew margin of 20 at placement
+     - -7.3 (tree)
+     - -11.6 (tree)
+     - +9.6 (FF, tree)
+     - trial 1,375
+     - not run
+     - 373 gated trees; the tree's hold repair reported 5,561 buffers

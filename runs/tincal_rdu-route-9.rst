@@ -93,8 +93,11 @@ the partition.
 Outcome
 -------
 
-The placement keeps the slew margin of 20 that routed in route-8, and only
-the repair on the global route's wires takes 40 (``flow/tincal_rdu/
+Read at first as the placement's slew margin, which moved the row
+buffers: the placement then kept the margin of 20 that routed in route-8,
+and only the repair on the global route's wires took 40 (``flow/tincal_rdu/
 route.tcl``), where a resize of the row drivers needs no new wire. Run
-tincal_rdu-route-10 starts from this run's global placement with that
-change; the other changes stay.
+tincal_rdu-route-10 did so, and its global route overflowed in the same
+band: the row buffers stand where they stood in route-8 at either margin.
+Run tincal_rdu-route-11, without the trees below the gates, met capacity,
+which puts this overflow on the gated trees and the hold repair they drew.

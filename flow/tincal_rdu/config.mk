@@ -106,8 +106,10 @@ export TNS_END_PERCENT      = 100
 # clock tree
 export PRE_CTS_TCL  = $(TOP_FLOW)/clock.tcl
 # Gated nets whose flops spread over more than this many um get a tree
-# below their gate (clock.tcl).
-export TOP_GATE_TREE_SPAN ?= 35
+# below their gate (clock.tcl). At 35 um (373 trees) the tree's hold repair
+# drew about 5,300 buffers more and the global route overflowed over
+# partition 1 (runs tincal_rdu-route-9 and -10), so no gated net gets one.
+export TOP_GATE_TREE_SPAN ?= 1000
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # The port budgets count from the built tree, so the constraints are read
