@@ -348,3 +348,13 @@ folder under the run's name.
      - trial 1,375
      - not run
      - 373 gated trees; the tree's hold repair reported 5,561 buffers
+   * - tincal_rdu-eco-1
+     - tincal_rdu
+     - 1d9bbd1 (variant D)
+     - ECO trials on route-8's routed database; the full reroute of variant D routed to 1 violation
+     - -47.0 (extracted, after the ECO)
+     - -2,078.9
+     - -20.2 (SS), -17.7 (FF)
+     - 0
+     - 1 (router)
+     - 74 resized, 96 hold buffers; worse than route-8, not used
