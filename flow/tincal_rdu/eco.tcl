@@ -8,6 +8,12 @@
 # a global route seeing M7 over the partitions (route.tcl), then the
 # detailed router under the reserved-track blockages. The result is written
 # as 6_1_fill.odb, for the flow's final report and GDS.
+#
+# On route-8's database (run tincal_rdu-eco-1, variant D) the route after
+# the repair converged to one violation and moved slack by 30 to 55 ps,
+# since the clock nets below the trunks are routed again too: setup -47.0
+# ps and hold -20.2 ps against -14.2 and -1.3 before. The stage is
+# therefore not part of make signoff.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] setup.tcl]

@@ -133,7 +133,9 @@ top-grt-pdn-trial:
 # Timing ECO on the routed top (flow/tincal_rdu/eco.tcl): repair on the
 # extracted wires of 5_route.odb, every signal net routed again, written as
 # 6_1_fill.odb, then the flow's final report and GDS from it. It starts
-# from the routed database each time, so it can be repeated.
+# from the routed database each time, so it can be repeated. A trial, not
+# part of make signoff: on route-8 it made timing worse (run
+# tincal_rdu-eco-1).
 # The full route after the repair moves setup by a few ps, hence the margin.
 TOP_ECO_SETUP_MARGIN ?= 10
 .PHONY: top-eco
