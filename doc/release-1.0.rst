@@ -33,7 +33,10 @@ Candidate
        (run make-signoff-1, from an empty build folder), rebuilt with the
        same figures in run tincal_rdu-route-7
    * - Block
-     - run tincal_rdu-route-8 at commit 765cbf7, on the partition's views
+     - run tincal_rdu-route-8 at commit 765cbf7, on the partition's views;
+       a later top, run tincal_rdu-route-11 (sign-off run
+       tincal_rdu-signoff-6), trades setup (-23.5 ps against -14.2 ps) for
+       the removal and most slew misses, and has no hand-off views yet
    * - Hand-off views
      - ``make handoff`` on the databases of those runs, read back by
        ``make handoff-check``

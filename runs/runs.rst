@@ -358,3 +358,23 @@ folder under the run's name.
      - 0
      - 1 (router)
      - 74 resized, 96 hold buffers; worse than route-8, not used
+   * - tincal_rdu-route-11
+     - tincal_rdu
+     - cd041e5
+     - GDS: route-8's tree with the test_mode, slew and reset-release fixes
+     - -23.5
+     - -127.9
+     - +1.0 (FF)
+     - 0
+     - 0 (router)
+     - 165,459 cells at the top, 186,688 over both levels, SLVT 15.4% at the top
+   * - tincal_rdu-signoff-6
+     - tincal_rdu
+     - 91a5267
+     - sign-off run of run tincal_rdu-route-11
+     - -23.5
+     - 12 endpoints
+     - functional passes; shift -2.0 (FF); removal passes
+     - 0
+     - pass (deck, 185 windows)
+     - SIGNOFF FAIL: 26 pass; failed: slack (stale removal row); open: clocks, electrical, record

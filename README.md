@@ -23,24 +23,33 @@ tag).
   padding and scan shift checks pass in the same run. Its inputs have not
   changed since; rebuilt from its RTL on a new machine (run
   tincal_rdu-route-7) it gave the same sign-off figures.
-- The top is built by the flow from its RTL to GDS at commit 765cbf7 (run
-  tincal_rdu-route-8, on the partition's views): its global route ends
-  with zero overflow and its detailed route converges to zero violations.
-  The channel between the upper partitions no longer has placement rows;
-  the cells that stood there had drawn the rows' and commands' wires into
-  it (run tincal_rdu-route-7).
-- Its sign-off run ends **SIGNOFF OPEN (not signed off)** (run
-  tincal_rdu-signoff-5 at commit 377ffc7, on the database of run
-  tincal_rdu-route-8): 26 checks pass, among them DRC, LVS, routing and
-  static drop (1.534%), and every miss is listed:
-  setup -14.2 ps at SS (6 endpoints), hold -1.3 ps at FF (1), removal of
-  `core_rst_n` in shift mode -15.5 ps at FF, 126 pins over the slew limit
-  (the core reset root), clock slew 127.5 ps against 60 ps and port skew
-  47.9 ps against 47.15 ps. The top has no timing ECO stage yet.
-- The project's own checks of the routed top: flat timing fails as the
-  sign-off run does, `core_clk` skew over both levels is 154.5 ps against
-  100 ps (insertion 556.6 ps), 30 clock trunk segments lie below M6, and
-  padding, reserved tracks, SLVT share and scan shift pass.
+- The top is built by the flow from its RTL to GDS (run
+  tincal_rdu-route-11, flow inputs of commit cd041e5, on the partition's
+  views): its global route ends with zero overflow and its detailed route
+  converges to zero violations. Against run tincal_rdu-route-8 it buffers
+  the test_mode net, repairs slew on the global route's wires with a wider
+  margin, times the core reset release for hold in the flow, and sizes the
+  header array's clock gates to 60 ps. Its final report reads setup -23.5
+  ps at SS and hold +1.0 ps at FF on extracted wires.
+- Its sign-off run, tincal_rdu-signoff-6 (pending list of commit 91a5267),
+  ends **SIGNOFF FAIL (not signed off)**: 26 checks pass, among them DRC,
+  LVS, routing, static drop (1.534%) and equivalence; slack fails because
+  the pending row of the shift-mode removal miss names no miss any more
+  (the miss is closed), and clocks, electrical and record stay open. The
+  misses: setup -23.5 ps at SS (12 endpoints), shift-mode hold -2.0 ps at FF
+  (1), 62 pins over the slew limit (worst 0.374 ns; 126 and 0.639 ns
+  before), clock slew 128.7 ps against 60 ps and port skew 48.2 ps against
+  47.15 ps. The pending list is brought up to date in this commit.
+- Trees below the header array's clock gates (runs tincal_rdu-route-9
+  and -10) made the global route overflow over partition 1, so the gates
+  still drive their flops directly. The top's timing ECO stage (`make
+  top-eco`) exists as a trial: on route-8's database it made timing worse
+  (run tincal_rdu-eco-1), so `make signoff` leaves it out.
+- The project's own checks of the routed top (run tincal_rdu-route-11):
+  flat timing fails (func SS setup -23.8 ps, shift FF hold -3.1 ps),
+  `core_clk` skew over both levels is 153.4 ps against 100 ps (insertion
+  555.6 ps), 24 clock trunk segments lie below M6, and padding, reserved
+  tracks, SLVT share, scan shift and the four-state run pass.
 - The release run (`make signoff` from an empty build folder at one
   commit) has not been repeated with the top built to GDS.
 
@@ -50,8 +59,9 @@ run has a record under `runs/`.
 ## Targets and results
 
 Figures of the partition come from `make signoff` (run make-signoff-1,
-commit 7223dbb). Figures of the top come from run tincal_rdu-route-8 at
-commit 765cbf7 and its sign-off run tincal_rdu-signoff-4.
+commit 7223dbb). Figures of the top come from run tincal_rdu-route-11
+(flow inputs of commit cd041e5) and its sign-off run tincal_rdu-signoff-6;
+the hand-off read-back is of run tincal_rdu-route-8's views.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -68,24 +78,24 @@ commit 765cbf7 and its sign-off run tincal_rdu-signoff-4.
 | Partition trunk segments below M5, pin-dense cells without padding | zero | 0, 0 | make-signoff-1, 7223dbb |
 | Partition outline, fill | 113.40 x 113.40 um | 113.40 x 113.40 um, 54.7% used | rdu_partition-signoff-5 |
 | Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-4 (goals pass) |
-| Top global route overflow | zero | 0 gcell edges, in the first pass | tincal_rdu-route-8, 765cbf7 |
-| Top detailed route | no violation | 0 violations after six passes | tincal_rdu-route-8, 765cbf7 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 26 pass; open: slack, clocks, electrical, record (each miss in `signoff/pending`) | tincal_rdu-signoff-5, 377ffc7 (database of 765cbf7) |
-| Top setup / hold | no violation | **-14.2 ps** (SS) / **-1.3 ps** (FF); shift removal **-15.5 ps** (FF) | tincal_rdu-signoff-4, 765cbf7 |
-| Flat timing of the block | no violation | func SS setup -14.2 ps; func FF hold -1.3 ps; shift FF hold -16.4 ps | `make flat-timing`, tincal_rdu-route-8 |
-| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 556.6 ps, **154.5 ps** (flat, SS, extracted) | `make clock-insertion`, tincal_rdu-route-8 |
-| Top clock slew, port skew | 60 ps, 47.15 ps | **127.5 ps** (TT), **47.9 ps** (SS) | tincal_rdu-signoff-4 |
-| Top power, static drop | drop at most 2% | 346.9 mW with the partitions, 1.534% on VDD | tincal_rdu-signoff-4 |
-| Top DRC, LVS, routing | clean | pass (deck on 185 of 924 windows; 172,554 markers in 17 rules that stock blocks break too), 0 shorts, 0 opens | tincal_rdu-signoff-4 |
-| Top slew and load | within the Liberty limits | **126 pins** over 0.32 ns at SS (the core reset root), 0 over the load limit | tincal_rdu-signoff-4 |
-| Top region fill | about half | strip 23.8%, column 40.7% of the free area (DR-9) | `make utilization`, tincal_rdu-route-8 |
-| Cells, block | about 112,000 placed | 185,871 standard cells placed over both levels | `make vt-share`, tincal_rdu-route-8 |
+| Top global route overflow | zero | 0 gcell edges, after a few congestion iterations | tincal_rdu-route-11, cd041e5 |
+| Top detailed route | no violation | 0 violations at the end of the router's passes | tincal_rdu-route-11, cd041e5 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, not signed off: 26 pass; failed: slack (a stale pending row and the misses); open: clocks, electrical, record (each miss in `signoff/pending`) | tincal_rdu-signoff-6, 91a5267 (database of route-11) |
+| Top setup / hold | no violation | **-23.5 ps** (SS, 12 endpoints) / functional hold passes, shift hold **-2.0 ps** (FF, 1 endpoint); reset removal passes | tincal_rdu-signoff-6, route-11 |
+| Flat timing of the block | no violation | func SS setup **-23.8 ps**; func FF hold +1.0 ps; shift FF hold **-3.1 ps** | `make flat-timing`, tincal_rdu-route-11 |
+| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 555.6 ps, **153.4 ps** (flat, SS, extracted) | `make clock-insertion`, tincal_rdu-route-11 |
+| Top clock slew, port skew | 60 ps, 47.15 ps | **128.7 ps** (TT, 776 pins), **48.2 ps** (SS) | tincal_rdu-signoff-6 |
+| Top power, static drop | drop at most 2% | 347.1 mW with the partitions, 1.534% | tincal_rdu-signoff-6 |
+| Top DRC, LVS, routing | clean | pass (deck on 185 of 924 windows; 173,006 markers in 16 rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-6 |
+| Top slew and load | within the Liberty limits | **62 pins** over 0.32 ns at SS (worst 0.374 ns, the queue's gates), 0 over the load limit | tincal_rdu-signoff-6 |
+| Top region fill | about half | strip 24.3%, column 41.3% of the free area (DR-9) | `make utilization`, tincal_rdu-route-11 |
+| Cells, block | about 112,000 placed | 186,688 standard cells placed over both levels | `make vt-share`, tincal_rdu-route-11 |
 | SRAM macros | 36 | 36 | tincal_rdu-signoff-4 |
-| SLVT share | at most 25% | partition 20.2%, top 15.8%, block 19.1% | `make vt-share`, tincal_rdu-route-8 |
-| Clock trunk segments below their layers | zero | partition 0, top **30** | `make partition-check-trunk`, `make top-check-trunk` (tincal_rdu-route-8) |
-| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding`, `make top-check-padding` (tincal_rdu-route-8) |
-| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,202 in the abstract | `make top-check-tracks`, `make handoff-check`, tincal_rdu-route-8 |
-| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-1), `make scan-shift-top` (tincal_rdu-route-8) |
+| SLVT share | at most 25% | partition 20.2%, top 15.4%, block 19.0% | `make vt-share`, tincal_rdu-route-11 |
+| Clock trunk segments below their layers | zero | partition 0, top **24** | `make partition-check-trunk`, `make top-check-trunk` (tincal_rdu-route-11) |
+| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding`, `make top-check-padding` (tincal_rdu-route-11) |
+| Shapes on reserved M7 tracks | zero | top 0 in the layout (tincal_rdu-route-11), 0 of 2,202 in the abstract (tincal_rdu-route-8) | `make top-check-tracks`, `make handoff-check` |
+| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-1), `make scan-shift-top` (tincal_rdu-route-11) |
 | No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, make-signoff-1, repeated at f96a616 |
 | Hand-off views read back | within 1 ps of sign-off | partition FF setup -1.3 ps off; top within 0.6 ps at every corner; abstracts and models match | `make handoff-check`, tincal_rdu-route-8 |
 
@@ -103,6 +113,7 @@ checks and `signoff run --early`, and the top's synthesis with `signoff run
 | `make signoff` | both levels from the RTL to GDS, both sign-off runs and every project check below, each step's verdict in `build/signoff_steps` |
 | `make partition-finish`, `make partition-views` | the partition to GDS, and its LEF, Liberty (one corner a session), netlist, GDS and SPEF for the top |
 | `make partition-eco` | timing ECO on the routed partition, then its final report and GDS |
+| `make top-eco` | a trial timing ECO on the routed top (run tincal_rdu-eco-1 made timing worse; not part of `make signoff`) |
 | `make top-finish` | the top to GDS on the partition's views (`top-do-STEP` restarts one step) |
 | `make top-route-trial`, `make top-finish-trial` | the top's trial route from its clock tree, with the global route's congestion allowed, then its GDS |
 | `make top-grt-pdn-trial` | a global-route trial of a changed power grid on the top's clock-tree database (a trial; its database feeds no step) |
