@@ -378,3 +378,13 @@ folder under the run's name.
      - 0
      - pass (deck, 185 windows)
      - SIGNOFF FAIL: 26 pass; failed: slack (stale removal row); open: clocks, electrical, record
+   * - tincal_rdu-signoff-7
+     - tincal_rdu
+     - d94d0a8
+     - the slack check alone on route-11 with the pending list up to date
+     - -23.5
+     - 12 endpoints
+     - shift -2.0 (FF)
+     - n/a
+     - not run
+     - SIGNOFF PARTIAL: slack open, no stale row

@@ -127,3 +127,9 @@ trunk segments below M6: 24 (fails); padding 0 of 18,480, reserved-track
 shapes 0, SLVT 15.4% at the top and 19.0% over the block, scan shift 17 of
 17 chains and the four-state run pass; region fill 24.3% (strip) and 41.3%
 (column).
+
+With the pending list of this record's commit (the removal row removed,
+the slack, electrical and clocks rows updated), ``signoff run ... --only
+slack`` (run tincal_rdu-signoff-7, its own ``--out``) reads the slack check
+as open, no longer failed: ``SIGNOFF PARTIAL tincal_rdu (not signed off): 0
+passed; open: slack``. It is a run of one check, not a sign-off run.

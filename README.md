@@ -39,7 +39,9 @@ tag).
   misses: setup -23.5 ps at SS (12 endpoints), shift-mode hold -2.0 ps at FF
   (1), 62 pins over the slew limit (worst 0.374 ns; 126 and 0.639 ns
   before), clock slew 128.7 ps against 60 ps and port skew 48.2 ps against
-  47.15 ps. The pending list is brought up to date in this commit.
+  47.15 ps. With the pending list brought up to date, a run of the slack
+  check alone (tincal_rdu-signoff-7) reads it as open rather than failed;
+  a whole sign-off run on that list has not been made.
 - Trees below the header array's clock gates (runs tincal_rdu-route-9
   and -10) made the global route overflow over partition 1, so the gates
   still drive their flops directly. The top's timing ECO stage (`make
