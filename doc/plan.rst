@@ -401,7 +401,7 @@ every ``core_clk`` register and macro of both levels.
 The top's grid has M8 and M9 meshes fed at the block's M9 pins, M7 straps
 that keep off the reserved tracks, and M5 and M6 straps down to the rails.
 A partition has M1 rails and M5 and M6 straps, with its supply pins on M6,
-where the top's M7 straps drop onto them. The 3% static drop is shared as
+where the top's M7 straps drop onto them. The 3% static drop is split as
 2% for the top and 1% for each partition. The top's analysis must carry
 the partitions' current through M9, M8 and M7, so it loads each
 partition's M6 supply pins with that partition's whole power (24 mW for

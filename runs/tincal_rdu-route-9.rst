@@ -70,7 +70,7 @@ Global route
 ------------
 
 The flow's global route ran two rounds of 30 congestion iterations and
-turned off the non-default rule of 14 clock nets without meeting capacity;
+turned off the non-default rule of 14 clock nets without reaching capacity;
 it was stopped after 38 minutes. A trial on the same tree database
 (``flow/tincal_rdu/grt_trial.tcl``, five iterations, congestion allowed)::
 
