@@ -33,16 +33,53 @@ step() {
 # partition to GDS and its views, then its sign-off run and own checks. The
 # partition closes without its timing ECO (run rdu_partition-route-3), which
 # stays a target of its own (make partition-eco).
-if step partition_flow make partition-finish NUM_CORES="$threads" && \
-   step partition_views make partition-views NUM_CORES="$threads"; then
+#
+# The partition's sign-off run and checks read only its final database and
+# views, so they run beside the top's flow; their verdicts are collected
+# after it.
+partition_checks() {
   step partition_signoff make partition-signoff
   step partition_trunk make partition-check-trunk
   step partition_padding make partition-check-padding
   step partition_scan_shift make scan-shift-partition
+  echo "$passed $failed ${failures[*]}" >"$out/partition_checks.counts"
+}
+partition_pid=
+if step partition_flow make partition-finish NUM_CORES="$threads" && \
+   step partition_views make partition-views NUM_CORES="$threads"; then
+  passed_before=$passed
+  failed_before=$failed
+  failures_before=("${failures[@]}")
+  passed=0
+  failed=0
+  failures=()
+  partition_checks &
+  partition_pid=$!
+  passed=$passed_before
+  failed=$failed_before
+  failures=("${failures_before[@]}")
 fi
+
+# verdicts of the partition's checks, which the top's sign-off run reads
+collect_partition() {
+  [ -n "$partition_pid" ] || return 0
+  wait "$partition_pid"
+  partition_pid=
+  if [ -f "$out/partition_checks.counts" ]; then
+    read -r p f rest <"$out/partition_checks.counts"
+    passed=$((passed + p))
+    failed=$((failed + f))
+    [ -n "$rest" ] && failures+=($rest)
+  else
+    echo "signoff: FAIL partition checks (no verdicts written)"
+    failed=$((failed + 1))
+    failures+=("partition_checks")
+  fi
+}
 
 # top to GDS on the partition's views, then its sign-off run and own checks
 if [ -f build/rdu_partition/views/rdu_partition.lef ] && step top_flow make top-finish; then
+  collect_partition
   step top_signoff make top-signoff
   step top_trunk make top-check-trunk
   step top_padding make top-check-padding
@@ -54,6 +91,7 @@ if [ -f build/rdu_partition/views/rdu_partition.lef ] && step top_flow make top-
   step top_scan_shift make scan-shift-top
 fi
 step four_state make four-state
+collect_partition
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" = 0 ]

@@ -85,7 +85,7 @@ top-early:
 	signoff run signoff/tincal_rdu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_EARLY_OUT) \
 	  -D partition_views=$(PARTITION_VIEWS)
 
-# Clock tree, routing and finishing. top-do-STEP restarts one step of the
+# Clock tree, routing, the timing ECO and finishing. top-do-STEP restarts one step of the
 # flow from the saved database of the step before, such as top-do-cts,
 # top-do-5_1_grt, top-do-5_2_route, top-do-finish or top-do-gds.
 .PHONY: top-cts top-route top-finish
@@ -96,6 +96,8 @@ top-route: top-cts
 	$(TOP_ORFS) route
 
 top-finish: top-route
+	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
+	  $(MAKE) --no-print-directory top-eco-stage; fi
 	$(TOP_ORFS) finish
 
 top-do-%:
@@ -130,17 +132,37 @@ top-grt-pdn-trial:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/grt_pdn_trial.tcl RUN_LOG_NAME_STEM=5_1_grt_pdn_trial
 
-# Timing ECO on the routed top (flow/tincal_rdu/eco.tcl): repair on the
-# extracted wires of 5_route.odb, every signal net routed again, written as
-# 6_1_fill.odb, then the flow's final report and GDS from it. It starts
-# from the routed database each time, so it can be repeated. A trial, not
-# part of make signoff: on route-8 it made timing worse (run
-# tincal_rdu-eco-1).
-# The full route after the repair moves setup by a few ps, hence the margin.
-TOP_ECO_SETUP_MARGIN ?= 10
-.PHONY: top-eco
-top-eco:
+# Timing ECO on the routed top (flow/tincal_rdu/eco_vt.tcl): threshold
+# swaps, which change no cell's place and no wire: an extraction, then one
+# session a mode, from 5_route.odb to 6_1_fill.odb; the flow's final report and GDS then
+# follow from it. It starts from the routed database each time, so it can
+# be repeated. Part of top-finish and so of make signoff.
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_FLOOR   ?= 2
+TOP_ECO_HOLD_MARGIN  ?= 3
+TOP_ECO_ROUNDS       ?= 8
+TOP_ECO_VARS = RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_vt.tcl \
+  ECO_SPEF=$(TOP_WORK)/objects/asap7/tincal_rdu/base/6_0_eco.spef \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+.PHONY: top-eco top-eco-stage
+top-eco-stage:
 	test -f $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=extract RUN_LOG_NAME_STEM=6_0_eco_extract
+	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco_func
+	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=shift RUN_LOG_NAME_STEM=6_0_eco_shift
+
+top-eco: top-eco-stage
+	$(TOP_ORFS) do-6_report do-gds
+
+# Timing ECO with a new route (flow/tincal_rdu/eco_reroute.tcl): repair on
+# the extracted wires of 5_route.odb, every signal net routed again, written
+# as 6_1_fill.odb. A trial, not part of make signoff: on route-8 it made
+# timing worse (run tincal_rdu-eco-1).
+TOP_ECO_REROUTE_MARGIN ?= 10
+.PHONY: top-eco-reroute
+top-eco-reroute:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_REROUTE_MARGIN)
 	$(TOP_ORFS) do-6_report do-gds

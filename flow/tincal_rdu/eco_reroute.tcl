@@ -1,4 +1,4 @@
-# Tincal-RDU top, timing ECO on the routed database (make top-eco)
+# Tincal-RDU top, timing ECO with a new route on the routed database (make top-eco-reroute, a trial)
 #
 # Reads the routed top (5_route.odb), times it on its own extracted wires at
 # both corners with the flow's constraints, repairs slew and load, then

@@ -1,0 +1,385 @@
+# Tincal-RDU top, threshold-swap ECO on the routed database (make top-eco)
+#
+# Each change swaps a cell for a twin that has the same outline and the
+# same pin shapes, so no cell moves and no wire changes: the routed
+# database's wires stay as the detailed router left them, and only the
+# masters that the GDS names change. The cells of the kit's three
+# threshold flavours (R, L, SL) are such twins. A delay cell that replaces
+# a buffer of the same outline is taken only where every access point of
+# the buffer's routed pins lies on the delay cell's pin of the same name.
+#
+# One session a step (ECO_MODE), since the sign-off modes differ in their
+# case analysis:
+# - extract reads 5_route.odb, extracts it with the kit's rules and the
+#   platform's via resistances, and writes that SPEF for the other two.
+# - func reads 5_route.odb and the SPEF, and swaps to SL: first the
+#   drivers of nets over the slew limit at the slow corner, then the data
+#   cells of every path under ECO_SETUP_MARGIN at the slow corner. After each round, a swap that sits on a fast-corner hold
+#   path under ECO_HOLD_FLOOR is taken back and barred. It writes
+#   6_0_eco_func.odb.
+# - shift reads 6_0_eco_func.odb and the same SPEF, and slows the data
+#   cells of every fast-corner hold path under ECO_HOLD_MARGIN by one
+#   flavour (SL to L to R, then a delay cell), keeping shift setup above
+#   ECO_SETUP_MARGIN. It writes 6_1_fill.odb for the flow's final report
+#   and GDS.
+# The clock network is never changed: a path's cells are taken from its
+# endpoint back to the launching register, both included, and clock gates
+# are never swapped.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] .. lib report.tcl]
+
+set mode $::env(ECO_MODE)
+set results $::env(RESULTS_DIR)
+set spef_file $::env(ECO_SPEF)
+if { $mode eq "extract" } {
+  read_db [file join $results 5_route.odb]
+} elseif { $mode eq "func" } {
+  read_db [file join $results 5_route.odb]
+  set sdc_file constraints/tincal_rdu.func.sdc
+  set out_file [file join $results 6_0_eco_func.odb]
+} elseif { $mode eq "shift" } {
+  read_db [file join $results 6_0_eco_func.odb]
+  set sdc_file constraints/tincal_rdu.shift.sdc
+  set out_file [file join $results 6_1_fill.odb]
+} else {
+  error "ECO_MODE must be extract, func or shift, not $mode"
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_floor $::env(ECO_HOLD_FLOOR)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set max_rounds $::env(ECO_ROUNDS)
+
+# Parasitics. The routed database carries no via resistance, so the cut
+# layers take the platform's values (its setRC.tcl; V9, which it leaves
+# out, takes V8's), then the kit's extraction rules.
+if { $mode eq "extract" } {
+  foreach {layer ohms} { V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3 } {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  puts "ECO: parasitics written to $spef_file"
+  # The extractor stores its RC network and reorders the wires in the
+  # database, which this session therefore does not write.
+  exit
+}
+if { ![file exists $spef_file] } {
+  error "ECO: no parasitics in $spef_file"
+}
+
+# Constraints of the mode against the built tree, then the wires
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+report_corner_slacks "of mode $mode before the ECO"
+
+# Twins
+proc vt_of { master_name } {
+  if { [regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt] } {
+    return $vt
+  }
+  return ""
+}
+proc vt_twin { master_name vt } {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name "_ASAP7_75t_$vt" twin
+  return $twin
+}
+# Pin shapes of a master by terminal name, in the master's coordinates
+proc pin_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes [$mterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+# A threshold twin must have the same outline and the same pin shapes
+set ::twin_checked {}
+proc is_twin { a b } {
+  set key "[$a getName] [$b getName]"
+  if { ![dict exists $::twin_checked $key] } {
+    set same [expr { [$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]
+                     && [pin_shapes $a] eq [pin_shapes $b] }]
+    dict set ::twin_checked $key $same
+  }
+  return [dict get $::twin_checked $key]
+}
+# Does every routed access point of the instance lie on the same-named pin
+# of the other master? Then a swap keeps every wire connected.
+proc access_points_fit { inst master } {
+  set shapes [pin_shapes $master]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in { POWER GROUND } } {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if { ![dict exists $shapes $name] } {
+      return 0
+    }
+    set points [$iterm getPrefAccessPoints]
+    if { [llength $points] == 0 } {
+      return 0
+    }
+    foreach ap $points {
+      lassign [$ap getPoint] x y
+      set layer [[$ap getLayer] getName]
+      set on 0
+      foreach box [dict get $shapes $name] {
+        lassign $box box_layer xl yl xh yh
+        if { $box_layer eq $layer && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh } {
+          set on 1
+        }
+      }
+      if { !$on } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Swaps made in this session: instance name -> master before
+set ::swapped {}
+set ::barred {}
+proc swap_to { inst master_name why } {
+  set master [$::db findMaster $master_name]
+  if { $master eq "NULL" } {
+    return 0
+  }
+  set name [$inst getName]
+  if { ![dict exists $::swapped $name] } {
+    dict set ::swapped $name [[$inst getMaster] getName]
+  }
+  $inst swapMaster $master
+  dict incr ::swap_counts $why
+  return 1
+}
+proc take_back { name } {
+  set inst [$::block findInst $name]
+  $inst swapMaster [$::db findMaster [dict get $::swapped $name]]
+  dict unset ::swapped $name
+  dict set ::barred $name 1
+}
+
+# Cells of a path that may change: from the endpoint back to the
+# launching register, which is included, never the clock network nor a
+# macro or partition
+proc path_insts { path } {
+  set names {}
+  foreach pin [$path pins] {
+    set full [get_full_name $pin]
+    set slash [string last / $full]
+    if { $slash < 0 } {
+      continue
+    }
+    set inst_name [string range $full 0 [expr { $slash - 1 }]]
+    set pin_name [string range $full [expr { $slash + 1 }] end]
+    if { $pin_name eq "CLK" } {
+      lappend names $inst_name
+      break
+    }
+    lappend names $inst_name
+  }
+  set insts {}
+  foreach name [lsort -unique $names] {
+    set inst [$::block findInst $name]
+    if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+# Instances on the paths that find_timing_paths gives; names first, since
+# later queries invalidate the path objects
+proc insts_on_paths { args } {
+  set names {}
+  foreach path_end [find_timing_paths {*}$args] {
+    foreach inst [path_insts [$path_end path]] {
+      lappend names [$inst getName]
+    }
+  }
+  set insts {}
+  foreach name [lsort -unique $names] {
+    lappend insts [$::block findInst $name]
+  }
+  return $insts
+}
+
+# Faster: to SL, where the SL twin exists
+proc speed_up { inst why } {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if { [dict exists $::barred $name] || [regexp {^ICG} [$master getName]] } {
+    return 0
+  }
+  set vt [vt_of [$master getName]]
+  if { $vt eq "" || $vt eq "SL" } {
+    return 0
+  }
+  set twin [$::db findMaster [vt_twin [$master getName] SL]]
+  if { $twin eq "NULL" || ![is_twin $master $twin] } {
+    return 0
+  }
+  return [swap_to $inst [$twin getName] $why]
+}
+
+# Slower: one flavour down, then a delay cell of the buffer's outline
+set ::delay_twins { BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R }
+proc slow_down { inst why } {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if { [dict exists $::barred $name] || [regexp {^ICG} [$master getName]] } {
+    return 0
+  }
+  set master_name [$master getName]
+  set vt [vt_of $master_name]
+  set next [dict get { SL L L R R "" "" "" } $vt]
+  if { $next ne "" } {
+    set twin [$::db findMaster [vt_twin $master_name $next]]
+    if { $twin ne "NULL" && [is_twin $master $twin] } {
+      return [swap_to $inst [$twin getName] $why]
+    }
+  }
+  if { [dict exists $::delay_twins $master_name] } {
+    set twin [$::db findMaster [dict get $::delay_twins $master_name]]
+    if { [$twin getWidth] == [$master getWidth] && [$twin getHeight] == [$master getHeight]
+         && [access_points_fit $inst $twin] } {
+      return [swap_to $inst [$twin getName] $why]
+    }
+    puts "ECO: [$twin getName] does not fit the routed pins of $name"
+  } else {
+    puts "ECO: no slower twin of $master_name for $name"
+  }
+  return 0
+}
+
+# Take back every swap of this session on a path of the given side and
+# corner under the given slack
+proc guard { side scene floor } {
+  set back 0
+  foreach inst [insts_on_paths -path_delay $side -scenes $scene -group_path_count 2000 \
+                  -endpoint_path_count 2 -slack_max $floor] {
+    if { [dict exists $::swapped [$inst getName]] } {
+      take_back [$inst getName]
+      incr back
+    }
+  }
+  return $back
+}
+
+# Drivers of the load pins over the slew limit at a corner
+proc slew_drivers { scene } {
+  set report [file join $::env(OBJECTS_DIR) eco_slew_$scene.rpt]
+  report_check_types -max_slew -violators -scenes $scene > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set drivers {}
+  foreach line [split $text \n] {
+    if { ![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$::block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if { [[$driver_inst getMaster] isBlock] || [regexp {^ICG} [[$driver_inst getMaster] getName]] } {
+      continue
+    }
+    lappend drivers $driver_inst
+  }
+  set drivers [lsort -unique $drivers]
+  set masters {}
+  foreach inst $drivers {
+    dict incr masters [[$inst getMaster] getName]
+  }
+  puts "ECO: drivers of nets over the slew limit at $scene: $masters"
+  return $drivers
+}
+
+set ::swap_counts {}
+if { $mode eq "func" } {
+  # Slew first, since each swap there also speeds the paths through it
+  set count 0
+  foreach inst [slew_drivers slow] {
+    incr count [speed_up $inst slew]
+  }
+  puts "ECO: $count drivers of nets over the slew limit swapped to SL"
+  set back [guard min fast $hold_floor]
+  puts "ECO: $back of them taken back for hold"
+
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set count 0
+    foreach inst [insts_on_paths -path_delay max -scenes slow -group_path_count 2000 \
+                    -endpoint_path_count 3 -slack_max $setup_margin] {
+      incr count [speed_up $inst setup]
+    }
+    set back [guard min fast $hold_floor]
+    puts [format "ECO round %d: %d cells swapped to SL for setup, %d taken back for hold, WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+      $round $count $back [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+    if { $count == $back } {
+      break
+    }
+  }
+} else {
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set count 0
+    foreach inst [insts_on_paths -path_delay min -scenes fast -group_path_count 2000 \
+                    -endpoint_path_count 2 -slack_max $hold_margin] {
+      incr count [slow_down $inst hold]
+    }
+    set back [guard max slow $setup_margin]
+    puts [format "ECO round %d: %d cells slowed for hold, %d taken back for setup, hold WNS %.1f ps at fast" \
+      $round $count $back [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+    if { $count == $back } {
+      break
+    }
+  }
+}
+
+report_corner_slacks "of mode $mode after the ECO"
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
+report_check_types -max_slew -max_capacitance -violators -scenes slow
+puts "ECO: swaps by reason: $::swap_counts; [dict size $::swapped] cells changed, [dict size $::barred] barred"
+set changes [open [file join $::env(REPORTS_DIR) 6_0_eco_$mode.swaps] w]
+dict for {name master} $::swapped {
+  puts $changes "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $changes
+
+write_db $out_file
+if { $mode eq "shift" } {
+  file copy -force [file join $results 5_route.sdc] [file join $results 6_1_fill.sdc]
+}
+puts "ECO written to $out_file"
