@@ -1,7 +1,8 @@
 tincal_rdu-eco-1: trials of the top's timing ECO stage on route-8
 ===================================================================
 
-``make top-eco`` (``flow/tincal_rdu/eco.tcl``) on a copy of run
+``make top-eco`` (``flow/tincal_rdu/eco.tcl``, since commit 42e1973 ``make
+top-eco-reroute`` and ``flow/tincal_rdu/eco_reroute.tcl``) on a copy of run
 tincal_rdu-route-8's routed database (``5_route.odb``), six threads, with
 the flow constraints of commit 31cb73f and later (the reset release timed
 for hold). Every variant reads the routed top, extracts it with the

@@ -22,9 +22,9 @@
 #   flavour (SL to L to R, then a delay cell), keeping shift setup above
 #   ECO_SETUP_MARGIN. It writes 6_1_fill.odb for the flow's final report
 #   and GDS.
-# The clock network is never changed: a path's cells are taken from its
-# endpoint back to the launching register, both included, and clock gates
-# are never swapped.
+# The clock network changes only where ECO_CLOCK_SL names a clock buffer:
+# a path's cells are taken from its endpoint back to the launching
+# register, both included, and clock gates are never swapped.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -328,6 +328,25 @@ proc slew_drivers { scene } {
 
 set ::swap_counts {}
 if { $mode eq "func" } {
+  # Clock buffers named in ECO_CLOCK_SL go to their SL twin, to move the
+  # registers below them earlier; the setup rounds below then time the
+  # paths into and out of those registers anew.
+  foreach name $::env(ECO_CLOCK_SL) {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      puts "ECO: WARNING: no clock buffer $name in this database, none swapped"
+      continue
+    }
+    set master [$inst getMaster]
+    set twin [$db findMaster [vt_twin [$master getName] SL]]
+    if { $twin eq "NULL" || ![is_twin $master $twin] } {
+      puts "ECO: WARNING: $name ([$master getName]) has no SL twin, not swapped"
+      continue
+    }
+    swap_to $inst [$twin getName] clock
+    puts "ECO: clock buffer $name swapped to [$twin getName]"
+  }
+
   # Slew first, since each swap there also speeds the paths through it
   set count 0
   foreach inst [slew_drivers slow] {

@@ -141,10 +141,16 @@ TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_FLOOR   ?= 2
 TOP_ECO_HOLD_MARGIN  ?= 3
 TOP_ECO_ROUNDS       ?= 8
+# The result registers' gated tree reaches them up to 48.2 ps after the mean
+# of the port registers at SS, against the specification's 47.15 ps (run
+# tincal_rdu-signoff-8, on route-11): its root buffer goes to SL, which
+# brings all of them earlier.
+TOP_ECO_CLOCK_SL     ?= clkbuf_0_u_result.clk_output
 TOP_ECO_VARS = RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_vt.tcl \
   ECO_SPEF=$(TOP_WORK)/objects/asap7/tincal_rdu/base/6_0_eco.spef \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
-  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+  ECO_CLOCK_SL='$(TOP_ECO_CLOCK_SL)'
 .PHONY: top-eco top-eco-stage
 top-eco-stage:
 	test -f $(TOP_RESULTS)/5_route.odb

@@ -115,8 +115,9 @@ checks and `signoff run --early`, and the top's synthesis with `signoff run
 | `make signoff` | both levels from the RTL to GDS, both sign-off runs and every project check below, each step's verdict in `build/signoff_steps` |
 | `make partition-finish`, `make partition-views` | the partition to GDS, and its LEF, Liberty (one corner a session), netlist, GDS and SPEF for the top |
 | `make partition-eco` | timing ECO on the routed partition, then its final report and GDS |
-| `make top-eco` | a trial timing ECO on the routed top (run tincal_rdu-eco-1 made timing worse; not part of `make signoff`) |
-| `make top-finish` | the top to GDS on the partition's views (`top-do-STEP` restarts one step) |
+| `make top-finish` | the top to GDS on the partition's views, with the timing ECO between the route and the final report (`top-do-STEP` restarts one step) |
+| `make top-eco` | the top's timing ECO alone on its routed database (threshold swaps that move no cell and no wire, `flow/tincal_rdu/eco_vt.tcl`), then its final report and GDS |
+| `make top-eco-reroute` | a trial ECO that routes every signal net again (run tincal_rdu-eco-1 made timing worse; not part of `make signoff`) |
 | `make top-route-trial`, `make top-finish-trial` | the top's trial route from its clock tree, with the global route's congestion allowed, then its GDS |
 | `make top-grt-pdn-trial` | a global-route trial of a changed power grid on the top's clock-tree database (a trial; its database feeds no step) |
 | `make partition-signoff`, `make top-signoff` | the sign-off run of one level |
