@@ -388,3 +388,33 @@ folder under the run's name.
      - n/a
      - not run
      - SIGNOFF PARTIAL: slack open, no stale row
+   * - tincal_rdu-signoff-8
+     - tincal_rdu
+     - 338f8d9
+     - the whole sign-off run on route-11 with the pending list up to date
+     - -23.5
+     - 12 endpoints
+     - shift -2.0 (FF)
+     - 0
+     - pass (deck)
+     - SIGNOFF OPEN: 26 pass; open: slack, clocks, electrical, record
+   * - tincal_rdu-eco-2
+     - tincal_rdu
+     - e6661bf
+     - threshold-swap ECO on route-11's routed database, no new wires
+     - +6.3 (stage), +1.8 (flow report)
+     - 0
+     - +1.0 (FF); shift +6.1 (FF)
+     - n/a
+     - n/a
+     - 92 cells swapped in func, 1 in shift
+   * - tincal_rdu-signoff-9
+     - tincal_rdu
+     - e6661bf
+     - the whole sign-off run on route-11 with the ECO of run tincal_rdu-eco-2
+     - +3.3
+     - 0
+     - +0.99
+     - 0
+     - pass (deck)
+     - SIGNOFF OPEN: 27 pass; open: clocks, electrical, record
