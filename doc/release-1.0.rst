@@ -4,12 +4,15 @@ Tincal-RDU release 1.0
 .. note::
 
    Release 1.0 is **not made**: the top ``tincal_rdu`` is not signed off,
-   so no commit carries the tag ``v1.0``. These notes state what a release
-   would deliver, the verdicts of the latest runs of each level, and every
-   open item. The partition's figures come from the one ``make signoff``
-   run from an empty build folder (commit 7223dbb); the top's from the
-   flow at commit 765cbf7 on the same partition, which has not yet been
-   repeated as one ``make signoff`` run at one commit.
+   and the release run, ``make signoff`` from an empty build folder at one
+   commit (make-signoff-2, commit e6661bf), did not end: the top's
+   detailed route was still running when the session stopped. No commit
+   carries the tag ``v1.0``. These notes state what the release delivers,
+   the verdicts of the latest runs of each level, and every open item. The
+   partition's figures come from the partition steps of make-signoff-2;
+   the top's from run tincal_rdu-route-11 with the ECO of run
+   tincal_rdu-eco-2 and its sign-off run tincal_rdu-signoff-9, whose flow
+   inputs are those of commit e6661bf.
 
 Tincal-RDU is the exact-sum reduction unit of a training accelerator. It
 adds FP32 and BF16 elements exactly into a tile of 512 long-accumulator
@@ -20,26 +23,30 @@ out. Release 1.0 is to deliver the block ``tincal_rdu`` in ASAP7 for
 route, time, power and test it is given in *Tincal-RDU integration guide*,
 and its behaviour at the ports and registers in *Tincal-RDU interface*.
 
-Candidate
----------
+What is delivered
+-----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Source
    * - Partition
-     - run rdu_partition-route-5 in ``make signoff`` at commit 7223dbb
-       (run make-signoff-1, from an empty build folder), rebuilt with the
-       same figures in run tincal_rdu-route-7
+     - run rdu_partition-route-6 of make-signoff-2, judged in run
+       rdu_partition-signoff-6 (the same figures as run
+       rdu_partition-route-5)
    * - Block
-     - run tincal_rdu-route-8 at commit 765cbf7, on the partition's views;
-       a later top, run tincal_rdu-route-11 (sign-off run
-       tincal_rdu-signoff-6), trades setup (-23.5 ps against -14.2 ps) for
-       the removal and most slew misses, and has no hand-off views yet
-   * - Hand-off views
-     - ``make handoff`` on the databases of those runs, read back by
-       ``make handoff-check``
+     - run tincal_rdu-route-11 with its threshold-swap ECO (run
+       tincal_rdu-eco-2), judged in run tincal_rdu-signoff-9
+   * - Hand-off views of both levels
+     - ``make handoff`` on those databases (the top's built from the
+       ECO's database, the partition's from run rdu_partition-route-5,
+       whose views equal route-6's): GDS, LEF abstract, Liberty at
+       SS, TT and FF, final netlist, SPEF per corner, SDC of ``func`` and
+       ``shift``; read back by ``make handoff-check``
+   * - RTL, constraints, flow, testbench and checks
+     - the repository at the tag ``v1.0``; ``make signoff`` rebuilds every
+       result from it
 
 Verdicts
 --------
@@ -51,69 +58,68 @@ Verdicts
      - Run
      - Verdict
    * - ``rdu_partition``
-     - rdu_partition-signoff-5 (make-signoff-1)
-     - SIGNOFF PASS, 29 checks passed, not applicable: frozen, antenna,
-       rebuilt, levels, faults
+     - rdu_partition-signoff-6
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults
    * - ``tincal_rdu``
-     - tincal_rdu-signoff-4
-     - SIGNOFF FAIL, 22 passed: routing, ir, drc and lvs pass all their
-       own items and fail only on pending rows that no longer name a miss,
-       and the shift mode's removal check was not yet listed; run
-       tincal_rdu-signoff-5 repeats it with the pending list up to date
-   * - ``tincal_rdu``
-     - tincal_rdu-signoff-5
-     - SIGNOFF OPEN (not signed off), 26 passed; open: slack, clocks,
-       electrical, record; not applicable: frozen, antenna, rebuilt,
-       faults
+     - tincal_rdu-signoff-9
+     - SIGNOFF OPEN (not signed off), 27 checks passed; open: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
    * - Hand-off read-back
      - ``make handoff-check``
-     - views of both levels present and read back; abstracts, pins,
-       models and netlists match; the top within 0.6 ps at every corner,
-       the partition's func FF setup 1.3 ps low
+     - views of both levels built and read back; abstracts, pins, models and netlists match; the top within 0.9 ps of its sign-off run at every corner, the partition's func FF setup 1.3 ps low
 
 ``signoff run --release`` was not run, since it is for a level set that
-passes at both levels.
+passes at both levels. The partition's row in ``runs/signoff.csv`` was
+recorded with ``--record`` from run rdu_partition-signoff-5, whose
+figures run rdu_partition-signoff-6 repeats; the top has no row.
+Figures of the top below are of run tincal_rdu-signoff-9 and of the
+project's checks on its database.
 
 Figures
 -------
-
-Each figure comes from the run that it names.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Partition (7223dbb)
-     - Top (765cbf7)
+     - Partition
+     - Top
    * - Setup / hold slack, worst corners
      - no violation
-     - +15.4 / +5.7 ps (rdu_partition-signoff-5)
-     - -14.2 / -1.3 ps; shift removal -15.5 ps (tincal_rdu-signoff-4)
+     - +15.4 ps (SS) / +5.7 ps (FF)
+     - +3.3 ps (SS) / +1.0 ps (FF)
+   * - Flat timing of the block
+     - no violation
+     - n/a
+     - func setup -11.1 ps at SS (6 endpoints); hold and shift pass
    * - ``core_clk`` insertion delay and skew over both levels
      - at most 595 ps and 100 ps
      - 238.8 ps, 43.3 ps inside the partition
-     - 556.6 ps, 154.5 ps (``make clock-insertion``, tincal_rdu-route-8)
-   * - Port skew, ``core_clk``, SS
-     - at most 47.15 ps
-     - 21.7 ps
-     - 47.9 ps (tincal_rdu-signoff-4)
+     - 555.6 ps, 153.4 ps (``make clock-insertion``)
+   * - Clock slew, port skew of ``core_clk``
+     - at most 60 ps, 47.15 ps
+     - 33.9 ps, 21.7 ps
+     - 128.7 ps (TT, 776 pins), 43.9 ps
+   * - Slew over the Liberty limits
+     - none
+     - none
+     - 57 pins over 0.32 ns at SS (worst 0.367 ns)
    * - Power at TT, workload
      - none
      - 74.8 mW
-     - 346.9 mW with the partitions (tincal_rdu-signoff-4)
+     - 347.1 mW with the partitions
    * - Static drop
      - at most 1% / 2%
      - 0.931%
-     - 1.534% (``VDD``, tincal_rdu-signoff-4)
+     - 1.534% (VDD), 1.305% (VSS)
    * - DRC, LVS, routing
      - clean
      - pass
-     - pass (tincal_rdu-signoff-4)
-   * - Global route overflow
+     - pass
+   * - Global route overflow, detailed route violations
      - zero
-     - 0
-     - 0 (tincal_rdu-route-8)
+     - 0, 0
+     - 0, 0
    * - Shapes on reserved M7 tracks, layout / abstract
      - zero
      - n/a
@@ -121,7 +127,15 @@ Each figure comes from the run that it names.
    * - Clock trunk segments below their layers
      - zero
      - 0
-     - 30 (``make top-check-trunk``, tincal_rdu-route-8)
+     - 24 below M6 (``make top-check-trunk``)
+   * - Pin-dense cells without padding
+     - zero
+     - 0 of 8,849
+     - 0 of 18,480
+   * - SLVT share
+     - at most 25%
+     - 20.2%
+     - 15.6% (block 19.0%)
    * - BF16 / FP32 elements per cycle
      - at least 16 / 8
      - 16 / 8
@@ -129,7 +143,7 @@ Each figure comes from the run that it names.
    * - Scan chains that shift
      - all
      - 4 of 4
-     - 17 of 17 (``make scan-shift-top``, tincal_rdu-route-8)
+     - 17 of 17
 
 Limitations
 -----------
@@ -148,18 +162,21 @@ Limitations
 Open items
 ----------
 
-The rows of ``signoff/pending`` at the commit that carries these notes,
-each with its figure and run:
+The rows of ``signoff/pending`` at the tagged commit, each with its
+figure, its cause and the attempts made, as in the README's "Open items":
 
-* On the routed top: setup -14.2 ps at SS (6 endpoints), hold -1.3 ps at
-  FF (1), shift-mode removal of ``core_rst_n`` -15.5 ps at FF, slew on 126
-  pins at the core reset root, clock slew 127.5 ps against 60 ps, port
-  skew 47.9 ps against 47.15 ps; the top has no timing ECO stage yet.
-* Flat skew of 154.5 ps over both levels against 100 ps, with the header
-  array's gated registers the latest sinks; 30 clock trunk segments below
-  M6; fill of the top's regions below half.
+* Top clock slew 128.7 ps at TT against 60 ps on 776 clock pins, mostly
+  the header array's gated registers, which their clock gates drive
+  directly.
+* Top slew: 57 pins over 0.32 ns at SS (worst 0.367 ns), on nets that need
+  buffers, which the threshold-swap ECO does not add.
+* Flat timing of the block: functional setup -11.1 ps at SS (6
+  endpoints).
+* ``core_clk`` skew over both levels 153.4 ps against 100 ps; 24 clock
+  trunk segments of the top below M6; fill of the top's regions below
+  half.
 * Hand-off read-back outside its 1 ps tolerance at the partition's func
-  FF setup.
+  FF setup (1.3 ps).
 * Surviving mutants, listed with their status.
 * In test mode, ``core_rst_n`` must be held for two ``core_clk`` edges
   (DR-13).

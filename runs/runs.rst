@@ -418,3 +418,33 @@ folder under the run's name.
      - 0
      - pass (deck)
      - SIGNOFF OPEN: 27 pass; open: clocks, electrical, record
+   * - rdu_partition-route-6
+     - rdu_partition
+     - e6661bf
+     - GDS and views in make-signoff-2 (release run), fresh clone on a new machine
+     - +15.4
+     - 0
+     - +5.7
+     - 0
+     - 0 (router)
+     - the figures of rdu_partition-route-5 to the last digit
+   * - rdu_partition-signoff-6
+     - rdu_partition
+     - e6661bf
+     - sign-off run in make-signoff-2, SIGNOFF PASS
+     - +15.4
+     - 0
+     - +5.7
+     - 0
+     - 0 (deck)
+     - 29 checks pass; trunk, padding and scan shift checks pass
+   * - tincal_rdu-route-12
+     - tincal_rdu
+     - e6661bf
+     - make-signoff-2 (release run): stopped in the detailed route's second pass at the session's end
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 18,913 after the first pass (route-11's count)
+     - global route usage equal to route-11's; 1,256 buffers in 850 nets at its repair

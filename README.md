@@ -15,91 +15,102 @@ AHB-Lite registers).
 ## Status
 
 The design is **not signed off**, and release 1.0 is not made (no `v1.0`
-tag).
+tag): the partition passes sign-off, the top ends SIGNOFF OPEN.
 
-- The partition is signed off: **SIGNOFF PASS**, 29 checks, in run
-  rdu_partition-signoff-5 of `make signoff` from an empty build folder at
-  commit 7223dbb (record `runs/make-signoff-1.rst`), and its trunk,
-  padding and scan shift checks pass in the same run. Its inputs have not
-  changed since; rebuilt from its RTL on a new machine (run
-  tincal_rdu-route-7) it gave the same sign-off figures.
-- The top is built by the flow from its RTL to GDS (run
-  tincal_rdu-route-11, flow inputs of commit cd041e5, on the partition's
-  views): its global route ends with zero overflow and its detailed route
-  converges to zero violations. Against run tincal_rdu-route-8 it buffers
-  the test_mode net, repairs slew on the global route's wires with a wider
-  margin, times the core reset release for hold in the flow, and sizes the
-  header array's clock gates to 60 ps. Its final report reads setup -23.5
-  ps at SS and hold +1.0 ps at FF on extracted wires.
-- Its sign-off run, tincal_rdu-signoff-6 (pending list of commit 91a5267),
-  ends **SIGNOFF FAIL (not signed off)**: 26 checks pass, among them DRC,
-  LVS, routing, static drop (1.534%) and equivalence; slack fails because
-  the pending row of the shift-mode removal miss names no miss any more
-  (the miss is closed), and clocks, electrical and record stay open. The
-  misses: setup -23.5 ps at SS (12 endpoints), shift-mode hold -2.0 ps at FF
-  (1), 62 pins over the slew limit (worst 0.374 ns; 126 and 0.639 ns
-  before), clock slew 128.7 ps against 60 ps and port skew 48.2 ps against
-  47.15 ps. With the pending list brought up to date, a run of the slack
-  check alone (tincal_rdu-signoff-7) reads it as open rather than failed;
-  a whole sign-off run on that list has not been made.
-- Trees below the header array's clock gates (runs tincal_rdu-route-9
-  and -10) made the global route overflow over partition 1, so the gates
-  still drive their flops directly. The top's timing ECO stage (`make
-  top-eco`) exists as a trial: on route-8's database it made timing worse
-  (run tincal_rdu-eco-1), so `make signoff` leaves it out.
-- The project's own checks of the routed top (run tincal_rdu-route-11):
-  flat timing fails (func SS setup -23.8 ps, shift FF hold -3.1 ps),
-  `core_clk` skew over both levels is 153.4 ps against 100 ps (insertion
-  555.6 ps), 24 clock trunk segments lie below M6, and padding, reserved
-  tracks, SLVT share, scan shift and the four-state run pass.
-- The release run (`make signoff` from an empty build folder at one
-  commit) has not been repeated with the top built to GDS.
-
-Every open item is listed with its figure in `signoff/pending`, and each
-run has a record under `runs/`.
+- The partition `rdu_partition` is signed off: **SIGNOFF PASS**, 29
+  checks, in run rdu_partition-signoff-6 of the release run make-signoff-2
+  (`make signoff` from an empty build folder in a fresh clone at commit
+  e6661bf), with the same figures to the last digit as run
+  rdu_partition-signoff-5 of make-signoff-1; its trunk, padding and scan
+  shift checks pass in the same run.
+- The top `tincal_rdu` is built by the flow from its RTL to GDS on the
+  partition's views (run tincal_rdu-route-11, flow inputs of commit
+  cd041e5): zero global-route overflow and a detailed route converged to
+  zero violations. The threshold-swap ECO stage on its routed database
+  (run tincal_rdu-eco-2, commit e6661bf, now part of `make top-finish`)
+  brought setup from -23.5 ps to +3.3 ps and closed the shift hold and
+  port skew misses. Its sign-off run tincal_rdu-signoff-9 ends **SIGNOFF
+  OPEN (not signed off)**: 27 checks pass, among them slack, DRC, LVS,
+  routing, static drop and equivalence; open are clocks (clock slew 128.7
+  ps against 60 ps), electrical (57 pins over the slew limit) and record
+  (no row for a level that does not pass).
+- The project's own checks on that database: flat timing of the block
+  fails on functional setup at SS (-11.1 ps, 6 endpoints), `core_clk`
+  skew over both levels is 153.4 ps against 100 ps, and 24 clock trunk
+  segments of the top lie below M6; Vt share, padding, reserved tracks,
+  scan shift and the four-state run pass.
+- The release run make-signoff-2 did not end: on this machine the
+  partition's detailed route took 50 minutes (26 on the machine of
+  make-signoff-1), the top's global route ended with route-11's overflow
+  (0) and usage, its first detailed pass with route-11's 18,913
+  violations, and the top's detailed route was in its second pass when
+  the session stopped. The top's figures therefore come from runs
+  tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9, whose flow
+  inputs are those of commit e6661bf. A release run that ends is the next
+  step (record `runs/make-signoff-2.rst`).
+- Each miss is listed with its best figure, its cause and the attempts
+  made in `signoff/pending` and under "Open items" below.
 
 ## Targets and results
 
-Figures of the partition come from `make signoff` (run make-signoff-1,
-commit 7223dbb). Figures of the top come from run tincal_rdu-route-11
-(flow inputs of commit cd041e5) and its sign-off run tincal_rdu-signoff-6;
-the hand-off read-back is of run tincal_rdu-route-8's views.
+Figures of the partition come from run rdu_partition-signoff-6 and the
+partition steps of the release run make-signoff-2 (commit e6661bf). Figures
+of the top come from run tincal_rdu-route-11 with the ECO of run
+tincal_rdu-eco-2, its sign-off run tincal_rdu-signoff-9 and the project
+checks on that database (commit e6661bf); the hand-off read-back is of the
+views of that database. Bold marks a miss.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| BF16 elements per cycle | at least 16 | 16.0 | testbench `workload` in rdu_partition-signoff-5, 7223dbb |
-| FP32 elements per cycle | at least 8 | 8.0 | testbench `workload` in rdu_partition-signoff-5, 7223dbb |
-| Testbench runs on RTL | all pass | 12 of 12 and 2 extra (`readout_rate`, `readout_reset`) at the top | tincal_rdu-signoff-4, 765cbf7 |
-| Line and branch coverage | 90% | partition 99.6% / 99.1%, top 99.8% / 99.6% | rdu_partition-signoff-5, tincal_rdu-signoff-4 |
-| Mutants caught | 85% all, 70% control | partition 96.7% / 90.0%, top 100% / 95.0%; survivors listed | rdu_partition-signoff-5, tincal_rdu-signoff-4 |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | rdu_partition-signoff-5 (make-signoff-1), 7223dbb |
-| Partition setup / hold | no violation | +15.4 ps (SS) / +5.7 ps (FF) | rdu_partition-signoff-5, 7223dbb |
-| Partition `core_clk` latency, skew, port skew | at most 595 ps, 100 ps, 47.15 ps | 238.8 ps, 43.3 ps, 21.7 ps | rdu_partition-signoff-5, 7223dbb |
-| Partition power, static drop | drop at most 1% | 74.8 mW, 0.931% | rdu_partition-signoff-5, 7223dbb |
-| Partition DRC, LVS, routing | clean | pass (deck on 36 of 144 windows; 11,739 markers in 14 rules that stock blocks break too), 0 router violations | rdu_partition-signoff-5, 7223dbb |
-| Partition trunk segments below M5, pin-dense cells without padding | zero | 0, 0 | make-signoff-1, 7223dbb |
-| Partition outline, fill | 113.40 x 113.40 um | 113.40 x 113.40 um, 54.7% used | rdu_partition-signoff-5 |
-| Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-4 (goals pass) |
+| BF16 elements per cycle | at least 16 | 16.0 | testbench `workload`, rdu_partition-signoff-6 |
+| FP32 elements per cycle | at least 8 | 8.0 | testbench `workload`, rdu_partition-signoff-6 |
+| Testbench runs on RTL | all pass | 12 of 12 and 2 extra (`readout_rate`, `readout_reset`) at the top | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
+| Line and branch coverage | 90% | partition 99.6% / 99.1%, top 99.8% / 99.6% | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
+| Mutants caught | 85% all, 70% control | partition 96.7% / 90.0%, top 100% / 95.0%; survivors listed | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | rdu_partition-signoff-6 |
+| Partition setup / hold | no violation | +15.4 ps (SS) / +5.7 ps (FF) | rdu_partition-signoff-6 |
+| Partition `core_clk` latency, skew, port skew | at most 595 ps, 100 ps, 47.15 ps | 238.8 ps, 43.3 ps, 21.7 ps (clock slew 33.9 ps) | rdu_partition-signoff-6 |
+| Partition power, static drop | drop at most 1% | 74.8 mW, 0.931% | rdu_partition-signoff-6 |
+| Partition DRC, LVS, routing | clean | pass (0 violations; 11,739 markers of the deck in rules that stock blocks break too), 0 router violations | rdu_partition-signoff-6 |
+| Partition trunk segments below M5, pin-dense cells without padding | zero | 0, 0 of 8,849 | make-signoff-2, e6661bf |
+| Partition outline | 113.40 x 113.40 um | 113.40 x 113.40 um | rdu_partition-signoff-6 |
+| Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-9 (goals pass) |
 | Top global route overflow | zero | 0 gcell edges, after a few congestion iterations | tincal_rdu-route-11, cd041e5 |
 | Top detailed route | no violation | 0 violations at the end of the router's passes | tincal_rdu-route-11, cd041e5 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, not signed off: 26 pass; failed: slack (a stale pending row and the misses); open: clocks, electrical, record (each miss in `signoff/pending`) | tincal_rdu-signoff-6, 91a5267 (database of route-11) |
-| Top setup / hold | no violation | **-23.5 ps** (SS, 12 endpoints) / functional hold passes, shift hold **-2.0 ps** (FF, 1 endpoint); reset removal passes | tincal_rdu-signoff-6, route-11 |
-| Flat timing of the block | no violation | func SS setup **-23.8 ps**; func FF hold +1.0 ps; shift FF hold **-3.1 ps** | `make flat-timing`, tincal_rdu-route-11 |
-| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 555.6 ps, **153.4 ps** (flat, SS, extracted) | `make clock-insertion`, tincal_rdu-route-11 |
-| Top clock slew, port skew | 60 ps, 47.15 ps | **128.7 ps** (TT, 776 pins), **48.2 ps** (SS) | tincal_rdu-signoff-6 |
-| Top power, static drop | drop at most 2% | 347.1 mW with the partitions, 1.534% | tincal_rdu-signoff-6 |
-| Top DRC, LVS, routing | clean | pass (deck on 185 of 924 windows; 173,006 markers in 16 rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-6 |
-| Top slew and load | within the Liberty limits | **62 pins** over 0.32 ns at SS (worst 0.374 ns, the queue's gates), 0 over the load limit | tincal_rdu-signoff-6 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 pass; open: clocks, electrical, record (each miss in `signoff/pending`) | tincal_rdu-signoff-9, e6661bf |
+| Top setup / hold | no violation | +3.3 ps (func SS) / +1.0 ps (func FF); shift mode passes | tincal_rdu-signoff-9, e6661bf |
+| Flat timing of the block | no violation | func SS setup **-11.1 ps** (6 endpoints, TNS -34.6 ps); func FF hold +1.0 ps; shift SS and FF pass | `make flat-timing`, route-11 with eco-2 |
+| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 555.6 ps, **153.4 ps** (flat, SS, extracted) | `make clock-insertion`, route-11 with eco-2 |
+| Top clock slew, port skew | 60 ps, 47.15 ps | **128.7 ps** (TT, 776 of 10,609 pins), 43.9 ps (SS) | tincal_rdu-signoff-9, e6661bf |
+| Top power, static drop | drop at most 2% | 347.1 mW with the partitions, VDD 1.534%, VSS 1.305% | tincal_rdu-signoff-9, e6661bf |
+| Top DRC, LVS, routing | clean | pass (deck; markers only in rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-9, e6661bf |
+| Top slew and load | within the Liberty limits | **57 pins** over 0.32 ns at SS (41 TT, 42 FF; worst 0.367 ns SS, 0.385 ns FF), 0 over the load limit | tincal_rdu-signoff-9, e6661bf |
 | Top region fill | about half | strip 24.3%, column 41.3% of the free area (DR-9) | `make utilization`, tincal_rdu-route-11 |
-| Cells, block | about 112,000 placed | 186,688 standard cells placed over both levels | `make vt-share`, tincal_rdu-route-11 |
-| SRAM macros | 36 | 36 | tincal_rdu-signoff-4 |
-| SLVT share | at most 25% | partition 20.2%, top 15.4%, block 19.0% | `make vt-share`, tincal_rdu-route-11 |
-| Clock trunk segments below their layers | zero | partition 0, top **24** | `make partition-check-trunk`, `make top-check-trunk` (tincal_rdu-route-11) |
-| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding`, `make top-check-padding` (tincal_rdu-route-11) |
-| Shapes on reserved M7 tracks | zero | top 0 in the layout (tincal_rdu-route-11), 0 of 2,202 in the abstract (tincal_rdu-route-8) | `make top-check-tracks`, `make handoff-check` |
-| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-1), `make scan-shift-top` (tincal_rdu-route-11) |
+| Cells, block | about 112,000 placed | 186,688 standard cells placed over both levels | `make vt-share`, route-11 with eco-2 |
+| SRAM macros | 36 | 36 | tincal_rdu-signoff-9, e6661bf |
+| SLVT share | at most 25% | partition 20.2%, top 15.6%, block 19.0% | `make vt-share`, route-11 with eco-2 |
+| Clock trunk segments below their layers | zero | partition 0, top **24** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` (route-11 with eco-2) |
+| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` (route-11 with eco-2) |
+| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,346 in the abstract | `make top-check-tracks` (route-11), `make handoff-check` (route-11 with eco-2) |
+| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` (route-11 with eco-2) |
 | No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, make-signoff-1, repeated at f96a616 |
-| Hand-off views read back | within 1 ps of sign-off | partition FF setup -1.3 ps off; top within 0.6 ps at every corner; abstracts and models match | `make handoff-check`, tincal_rdu-route-8 |
+| Hand-off views read back | within 1 ps of sign-off | top within 0.9 ps at every corner; partition func FF setup **1.3 ps** off | `make handoff-check` on the partition of rdu_partition-route-5 and the top of route-11 with eco-2 |
+
+## Open items
+
+Each miss below has its row in `signoff/pending` with the same figure.
+
+| Miss | Best figure | Cause | Attempts |
+| --- | --- | --- | --- |
+| Top clock slew | 128.7 ps at TT against 60 ps, 776 of 10,609 clock pins | the header array's gated registers hang directly on their clock gates, and the core reset synchronizer's second stage on a long leaf | gates sized to 60 ps at SS (route-11); trees below the gated nets whose flops spread over more than 35 um (route-9, route-10: about 5,300 more hold buffers and global-route overflow over partition 1); a third attempt, a tree below each gate inserted by ECO on the routed database with its own hold check, is not made |
+| Top slew | 57 pins over 0.32 ns at SS (41 TT, 42 FF), worst 0.367 ns | nets that need buffers: a 186 um two-pin net, the queue's 51-load net, and the lower partitions' rows into the rounding units' capture registers after their M7 crossing | repair at a slew margin of 40% on global-route wires (route-11: 126 to 62 pins); SLVT drivers by ECO (eco-2: 62 to 57); buffering with a new route of every signal net (eco-1, made timing worse) |
+| Flat timing | func setup -11.1 ps at SS, 6 endpoints | not yet read path by path (the flat report gives figures only); the top's timing ECO times the top on the partitions' Liberty models, which read +3.3 ps where flat timing with each copy's parasitics reads -11.1 ps | the partitions' own clock latency given to the tree (route-3 on); SLVT swaps on every path under 5 ps by the ECO (eco-2: -23.8 to -11.1); repairs with new buffers and a new route of every signal net (eco-1, made timing worse) |
+| `core_clk` skew over both levels | 153.4 ps against 100 ps (insertion 555.6 ps) | the header array's `row_selected` registers behind its select clock gate are the latest sinks, result FIFO registers the earliest | partition clock pins balanced to the partitions' own latency (route-3 on); trees below the gated nets (route-9, route-10); gates sized to 60 ps (route-11) |
+| Top clock trunk below M6 | 24 segments | short jogs at pins of clock buffers and gates | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11: 24); a third attempt, pin access of the trunk buffers from M6, is not made |
+| Top region fill | strip 24.3%, column 41.3% against about half | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
+| Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
+| Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
+| Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
 
 ## Running it
 
@@ -147,5 +158,5 @@ is missing.
 - `doc/design_review.rst`: the review table and the run that covers each
   finding.
 - `doc/integration.rst`: the integration guide for the chip team.
-- `doc/release-1.0.rst`: the release notes of 1.0, which is not made.
+- `doc/release-1.0.rst`: the release notes of 1.0.
 - `runs/`: the runs table and a record of each run that decided something.
