@@ -6,7 +6,7 @@ Tincal-RDU release 1.0
    Release 1.0 is **not made**: the top ``tincal_rdu`` is not signed off,
    and the release run, ``make signoff`` from an empty build folder at one
    commit (make-signoff-2, commit e6661bf), did not end: the top's
-   detailed route was still running when the session stopped. No commit
+   detailed route was still running when the run was stopped. No commit
    carries the tag ``v1.0``. These notes state what the release delivers,
    the verdicts of the latest runs of each level, and every open item. The
    partition's figures come from the partition steps of make-signoff-2;

@@ -12,7 +12,7 @@ GDS, judges the top and runs the project's checks of the block.
 
 **The run did not end.** This machine ran the routers about half as fast
 as the machine of runs make-signoff-1 and tincal_rdu-route-11, and the top
-was still in its detailed route when the session stopped; the top's ECO,
+was still in its detailed route when the run was stopped; the top's ECO,
 its sign-off run and the block's checks did not run. The script's summary
 up to then::
 
@@ -87,6 +87,6 @@ top's figures in the README therefore stay those of runs
 tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9, with the
 flow inputs of commit e6661bf, and release 1.0 is not made. At this
 machine's pace the whole run takes, by an estimate from the stages reached, about eight hours (partition 1 h 25
-min with its views, the top's route about 4 h), so a release run must
-start at the very beginning of a session, or a session that gets the
-build folder back may carry this one on from the stage it reached.
+min with its views, the top's route about 4 h), so a release run needs that
+much machine time in one stretch, or must be carried on in the same build
+folder from the stage it reached.

@@ -441,7 +441,7 @@ folder under the run's name.
    * - tincal_rdu-route-12
      - tincal_rdu
      - e6661bf
-     - make-signoff-2 (release run): stopped in the detailed route's second pass at the session's end
+     - make-signoff-2 (release run): stopped in the detailed route's second pass with eight hours of machine time used up
      - n/a
      - n/a
      - n/a

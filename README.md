@@ -44,7 +44,7 @@ tag): the partition passes sign-off, the top ends SIGNOFF OPEN.
   make-signoff-1), the top's global route ended with route-11's overflow
   (0) and usage, its first detailed pass with route-11's 18,913
   violations, and the top's detailed route was in its second pass when
-  the session stopped. The top's figures therefore come from runs
+  the run was stopped. The top's figures therefore come from runs
   tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9, whose flow
   inputs are those of commit e6661bf. A release run that ends is the next
   step (record `runs/make-signoff-2.rst`).
