@@ -12,7 +12,7 @@ GDS, judges the top and runs the project's checks of the block.
 
 **The run did not end.** This machine ran the routers about half as fast
 as the machine of runs make-signoff-1 and tincal_rdu-route-11, and the top
-was still in its detailed route when the run was stopped; the top's ECO,
+was in the third pass of its detailed route when the run was stopped; the top's ECO,
 its sign-off run and the block's checks did not run. The script's summary
 up to then::
 
@@ -78,11 +78,13 @@ those of run tincal_rdu-route-11 (commit cd041e5):
      - 50 minutes
      - n/a
    * - Detailed route
-     - first pass 18,913 violations; the second pass half done (10,876
-       violations at 50%) at 17:47, after 1 h 14 min
-     - first pass 18,913; converged to 0 (1 h 27 min in all)
+     - 18,913 and 2,013 violations after the first two passes (1 h 47
+       min); stopped by hand at 18:20 UTC early in the third pass
+     - 18,913, 2,013, 985, 62, 6, 4, then 0 (1 h 27 min in all)
 
-The first detailed pass ended with the same count of violations as route-11's. The
+The first two detailed passes ended with route-11's counts of violations.
+The run was stopped by hand at 18:20 UTC, since it could not end in the
+machine time left. The
 top's figures in the README therefore stay those of runs
 tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9, with the
 flow inputs of commit e6661bf, and release 1.0 is not made. At this

@@ -441,10 +441,10 @@ folder under the run's name.
    * - tincal_rdu-route-12
      - tincal_rdu
      - e6661bf
-     - make-signoff-2 (release run): stopped in the detailed route's second pass with eight hours of machine time used up
+     - make-signoff-2 (release run): stopped by hand early in the detailed route's third pass
      - n/a
      - n/a
      - n/a
      - 0
-     - 18,913 after the first pass (route-11's count)
+     - 18,913 and 2,013 after two passes (route-11's counts)
      - global route usage equal to route-11's; 1,256 buffers in 850 nets at its repair

@@ -42,9 +42,9 @@ tag): the partition passes sign-off, the top ends SIGNOFF OPEN.
 - The release run make-signoff-2 did not end: on this machine the
   partition's detailed route took 50 minutes (26 on the machine of
   make-signoff-1), the top's global route ended with route-11's overflow
-  (0) and usage, its first detailed pass with route-11's 18,913
-  violations, and the top's detailed route was in its second pass when
-  the run was stopped. The top's figures therefore come from runs
+  (0) and usage, its first two detailed passes with route-11's
+  18,913 and 2,013 violations, and the run was stopped by hand in the third
+  pass, since it could not end in the machine time left. The top's figures therefore come from runs
   tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9, whose flow
   inputs are those of commit e6661bf. A release run that ends is the next
   step (record `runs/make-signoff-2.rst`).
