@@ -448,3 +448,13 @@ folder under the run's name.
      - 0
      - 18,913 and 2,013 after two passes (route-11's counts)
      - global route usage equal to route-11's; 1,256 buffers in 850 nets at its repair
+   * - tincal_rdu-trial-2
+     - tincal_rdu
+     - e6661bf flow, with the gate cloning of the commit that records it
+     - global route, trial: clock gates cloned at 25 um of spread, from route-12's placement
+     - -0.6
+     - -0.7
+     - +15.4 (SS), +4.0 (FF)
+     - 0
+     - not run
+     - 962 clock gate copies, 3,752 hold buffers at the tree step (244 in route-12); clock pins over 66 ps at SS in the global-route estimate 64 (942 in route-12)

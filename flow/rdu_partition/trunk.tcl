@@ -249,8 +249,10 @@ if { [info exists ::env(TRUNK_ROUTE_DB)] } {
     source $::env(TRUNK_GLOBAL_ROUTE_TCL)
   }
 
-  # Block the layers below the trunk layer outside the trunk pins
-  set margin [expr { round(0.8 * [$block getDbUnitsPerMicron]) }]
+  # Block the layers below the trunk layer outside the trunk pins, each pin
+  # in a window TRUNK_PIN_MARGIN um wider on every side (0.8 by default)
+  set pin_margin [expr { [info exists ::env(TRUNK_PIN_MARGIN)] ? $::env(TRUNK_PIN_MARGIN) : 0.8 }]
+  set margin [expr { round($pin_margin * [$block getDbUnitsPerMicron]) }]
   set die [$block getDieArea]
   set windows {}
   foreach net $trunk_nets {

@@ -24,6 +24,12 @@ detach_top_clocks
 # 150 ps at SS, 127.5 ps at TT against 60), and entry gates whose flops
 # spread over more than 40 um read 63 to 112 ps at SS whatever their size.
 # Entry gates over a narrower spread still drive their flops directly.
+# Gates whose registers spread over more than TOP_GATE_CLONE_SPAN um are
+# cloned, one copy for each group of nearby registers (0: none).
+set clone_limit [expr { [info exists ::env(TOP_GATE_CLONE_SPAN)] ? $::env(TOP_GATE_CLONE_SPAN) : 0 }]
+if { $clone_limit > 0 } {
+  clone_spread_gates $clone_limit
+}
 set span_limit [expr { [info exists ::env(TOP_GATE_TREE_SPAN)] ? $::env(TOP_GATE_TREE_SPAN) : 35.0 }]
 proc gated_net_span { net } {
   set xs {}

@@ -611,3 +611,123 @@ proc delay_early_port_registers { window } {
   puts [format "Port registers: %d, mean %.1f ps, %d early by more than %.1f ps on %d leaf nets delayed" \
     [llength $pins] $mean [tcl::mathop::+ 0 {*}[lmap v [dict values $leaves] { llength $v }]] $window $moved]
 }
+
+# Split a gate's registers into groups that each span at most limit um
+# (width plus height), halving the widest group along its longer side.
+# Returns lists of register clock pins.
+proc split_by_span { iterms limit } {
+  set done {}
+  set pending [list $iterms]
+  while { [llength $pending] } {
+    set pending [lassign $pending group]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0 }]
+    set height [expr { ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 }]
+    if { $width + $height <= $limit || [llength $group] < 2 } {
+      lappend done $group
+      continue
+    }
+    set axis [expr { $width >= $height ? 0 : 1 }]
+    set keyed {}
+    foreach iterm $group {
+      lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr { [llength $keyed] / 2 }]
+    set low {}
+    set high {}
+    foreach entry [lrange $keyed 0 [expr { $half - 1 }]] {
+      lappend low [lindex $entry 1]
+    }
+    foreach entry [lrange $keyed $half end] {
+      lappend high [lindex $entry 1]
+    }
+    lappend pending $low $high
+  }
+  return $done
+}
+
+# Mean location of a group of pins' instances, in database units
+proc pins_centroid { iterms } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
+}
+
+# Clone each clock gate whose registers spread over more than limit um, so
+# that every copy drives one group of nearby registers from the group's
+# middle. The copies share the gate's clock, enable and test-enable nets, so
+# each register keeps its gate's enable and its arrival stays one gate
+# after the gate's clock pin: no buffer level is added below the gate, as
+# the trees below the gates of runs tincal_rdu-route-9 and -10 added.
+proc clone_spread_gates { limit } {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+  set cloned 0
+  set clones 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set groups [split_by_span $sinks $limit]
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    incr cloned
+    set nets {}
+    foreach pin_name { CLK ENA SE } {
+      dict set nets $pin_name [[$gate findITerm $pin_name] getNet]
+    }
+    # The gate keeps the first group and moves to its middle.
+    lassign [pins_centroid [lindex $groups 0]] x y
+    place_in_core $gate $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set name "[$gate getName]_clone$index"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      dict for { pin_name pin_net } $nets {
+        if { $pin_net != "NULL" } {
+          [$clone findITerm $pin_name] connect $pin_net
+        }
+      }
+      set clone_net [odb::dbNet_create $block "[$net getName]_clone$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      lassign [pins_centroid $group] x y
+      place_in_core $clone $x $y
+      incr clones
+    }
+  }
+  puts [format "Clock gates over %.0f um of spread cloned: %d, with %d copies" $limit $cloned $clones]
+}
