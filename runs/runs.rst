@@ -451,10 +451,10 @@ folder under the run's name.
    * - tincal_rdu-trial-2
      - tincal_rdu
      - e6661bf flow, with the gate cloning of the commit that records it
-     - global route, trial: clock gates cloned at 25 um of spread, from route-12's placement
-     - -0.6
+     - global route, trial: clock gates cloned at 25 um of spread, from route-12's placement (variant B: uncloned gates moved to their registers)
      - -0.7
-     - +15.4 (SS), +4.0 (FF)
+     - -1.0
+     - +12.6 (SS), +1.9 (FF)
      - 0
      - not run
-     - 962 clock gate copies, 3,752 hold buffers at the tree step (244 in route-12); clock pins over 66 ps at SS in the global-route estimate 64 (942 in route-12)
+     - 962 clock gate copies, 84 hold buffers at the tree step (244 in route-12, 3,752 in variant A); clock pins over 66 ps at SS in the global-route estimate 8 (942 in route-12, 64 in variant A)

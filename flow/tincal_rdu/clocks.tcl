@@ -616,6 +616,7 @@ proc delay_early_port_registers { window } {
 # (width plus height), halving the widest group along its longer side.
 # Returns lists of register clock pins.
 proc split_by_span { iterms limit } {
+  set dbu [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
   set done {}
   set pending [list $iterms]
   while { [llength $pending] } {
@@ -627,8 +628,8 @@ proc split_by_span { iterms limit } {
       lappend xs $x
       lappend ys $y
     }
-    set width [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0 }]
-    set height [expr { ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 }]
+    set width [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu }]
+    set height [expr { ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
     if { $width + $height <= $limit || [llength $group] < 2 } {
       lappend done $group
       continue
@@ -673,6 +674,7 @@ proc pins_centroid { iterms } {
 # the trees below the gates of runs tincal_rdu-route-9 and -10 added.
 proc clone_spread_gates { limit } {
   set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set gates {}
   foreach inst [$block getInsts] {
     if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -681,6 +683,7 @@ proc clone_spread_gates { limit } {
   }
   set cloned 0
   set clones 0
+  set moved 0
   foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     if { $net == "NULL" } {
@@ -697,6 +700,14 @@ proc clone_spread_gates { limit } {
     }
     set groups [split_by_span $sinks $limit]
     if { [llength $groups] < 2 } {
+      # A gate placed away from its nearby registers moves to their middle,
+      # since its distance counts into their clock wire.
+      lassign [pins_centroid $sinks] x y
+      lassign [$gate getLocation] gate_x gate_y
+      if { (abs($gate_x - $x) + abs($gate_y - $y)) / $dbu > $limit / 2.0 } {
+        place_in_core $gate $x $y
+        incr moved
+      }
       continue
     }
     incr cloned
@@ -729,5 +740,6 @@ proc clone_spread_gates { limit } {
       incr clones
     }
   }
-  puts [format "Clock gates over %.0f um of spread cloned: %d, with %d copies" $limit $cloned $clones]
+  puts [format "Clock gates over %.0f um of spread cloned: %d, with %d copies; %d gates moved to their registers" \
+    $limit $cloned $clones $moved]
 }

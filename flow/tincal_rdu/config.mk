@@ -111,10 +111,11 @@ export PRE_CTS_TCL  = $(TOP_FLOW)/clock.tcl
 # partition 1 (runs tincal_rdu-route-9 and -10), so no gated net gets one.
 export TOP_GATE_TREE_SPAN ?= 1000
 # Gates whose flops spread over more than this many um are cloned, one copy
-# for each group of nearby flops (clock.tcl). At 25 um the trial of run
-# tincal_rdu-trial-2 took the clock pins over the slew limit's estimate
-# from 942 to 64 at global route, with 3,508 more hold buffers and zero
-# overflow; it is not yet routed in detail, so it stays off (0).
+# for each group of nearby flops, and gates far from their flops move to
+# them (clock.tcl). At 25 um the trial of run tincal_rdu-trial-2 took the
+# clock pins over the slew limit's estimate from 942 to 8 at global route,
+# with 160 fewer hold buffers and zero overflow; it is not yet routed in
+# detail, so it stays off (0).
 export TOP_GATE_CLONE_SPAN ?= 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
