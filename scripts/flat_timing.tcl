@@ -171,6 +171,18 @@ foreach check { setup hold } side { max min } {
     [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]]
 }
 
+# List the worst endpoints of each check beside the report, each with its
+# slack, so that a miss can be read path by path
+set paths_file [file rootname $report_file].paths
+sta::redirect_file_begin $paths_file
+puts "Worst setup endpoints"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+puts "Worst hold endpoints"
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+puts "Worst setup path"
+report_checks -path_delay max -fields { fanout cap slew } -digits 1
+sta::redirect_file_end
+
 # Count the unconstrained endpoints
 set endpoint_file [file rootname $report_file].unconstrained
 check_setup -verbose -unconstrained_endpoints > $endpoint_file
