@@ -3,21 +3,22 @@ Tincal-RDU release 1.0
 
 .. note::
 
-   Release 1.0 is **not made**: the top ``tincal_rdu`` is not signed off,
-   and the release run, ``make signoff`` from an empty build folder at one
-   commit (make-signoff-2, commit e6661bf), did not end: the top's
-   detailed route was still running when the run was stopped. No commit
-   carries the tag ``v1.0``. These notes state what the release delivers,
-   the verdicts of the latest runs of each level, and every open item. The
-   partition's figures come from the partition steps of make-signoff-2;
-   the top's from run tincal_rdu-route-11 with the ECO of run
-   tincal_rdu-eco-2 and its sign-off run tincal_rdu-signoff-9, whose flow
-   inputs are those of commit e6661bf.
+   Release 1.0 hands off the best routed databases of both levels, and the
+   block is **not signed off**: the partition passes sign-off and the top
+   ends SIGNOFF OPEN. Every figure here comes from the release run
+   make-signoff-2, ``make signoff`` from an empty build folder in a fresh
+   clone at commit e6661bf, made in two stretches in the same build folder
+   (the first was stopped in the top's detailed route, the second carried
+   it on from the saved global route with the same make targets). The
+   commits from e6661bf to the tag ``v1.0`` change records, documents, the
+   pending list's wording, the flat timing report's path lists and two
+   flow options that are off by default, so ``make signoff`` at the tag
+   runs the same flow.
 
 Tincal-RDU is the exact-sum reduction unit of a training accelerator. It
 adds FP32 and BF16 elements exactly into a tile of 512 long-accumulator
 rows and rounds each row once, to nearest even, when the tile is read
-out. Release 1.0 is to deliver the block ``tincal_rdu`` in ASAP7 for
+out. Release 1.0 delivers the block ``tincal_rdu`` in ASAP7 for
 ``core_clk`` at 943 ps, with four copies of the hardened partition
 ``rdu_partition`` and four ``fakeram_256x128`` buffer macros. How you place,
 route, time, power and test it is given in *Tincal-RDU integration guide*,
@@ -36,12 +37,11 @@ What is delivered
        rdu_partition-signoff-6 (the same figures as run
        rdu_partition-route-5)
    * - Block
-     - run tincal_rdu-route-11 with its threshold-swap ECO (run
-       tincal_rdu-eco-2), judged in run tincal_rdu-signoff-9
+     - run tincal_rdu-route-12 of make-signoff-2 with its threshold-swap
+       ECO, judged in run tincal_rdu-signoff-10 (the same figures as runs
+       tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9)
    * - Hand-off views of both levels
-     - ``make handoff`` on those databases (the top's built from the
-       ECO's database, the partition's from run rdu_partition-route-5,
-       whose views equal route-6's): GDS, LEF abstract, Liberty at
+     - ``make handoff`` on those databases of make-signoff-2: GDS, LEF abstract, Liberty at
        SS, TT and FF, final netlist, SPEF per corner, SDC of ``func`` and
        ``shift``; read back by ``make handoff-check``
    * - RTL, constraints, flow, testbench and checks
@@ -61,7 +61,7 @@ Verdicts
      - rdu_partition-signoff-6
      - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults
    * - ``tincal_rdu``
-     - tincal_rdu-signoff-9
+     - tincal_rdu-signoff-10
      - SIGNOFF OPEN (not signed off), 27 checks passed; open: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
    * - Hand-off read-back
      - ``make handoff-check``
@@ -71,8 +71,8 @@ Verdicts
 passes at both levels. The partition's row in ``runs/signoff.csv`` was
 recorded with ``--record`` from run rdu_partition-signoff-5, whose
 figures run rdu_partition-signoff-6 repeats; the top has no row.
-Figures of the top below are of run tincal_rdu-signoff-9 and of the
-project's checks on its database.
+Figures of the top below are of run tincal_rdu-signoff-10 and of the
+project's checks in the same run.
 
 Figures
 -------
@@ -167,11 +167,15 @@ figure, its cause and the attempts made, as in the README's "Open items":
 
 * Top clock slew 128.7 ps at TT against 60 ps on 776 clock pins, mostly
   the header array's gated registers, which their clock gates drive
-  directly.
+  directly. Cloning the gates by the spread of their registers cleared
+  all but 8 pins of the estimate at global route (run tincal_rdu-trial-2)
+  and is not yet routed in detail.
 * Top slew: 57 pins over 0.32 ns at SS (worst 0.367 ns), on nets that need
   buffers, which the threshold-swap ECO does not add.
 * Flat timing of the block: functional setup -11.1 ps at SS (6
-  endpoints).
+  endpoints), all input budgets of ``ing_data`` into the ingress capture
+  registers, which are clocked 79.7 ps before the budget's reference pin
+  in flat timing.
 * ``core_clk`` skew over both levels 153.4 ps against 100 ps; 24 clock
   trunk segments of the top below M6; fill of the top's regions below
   half.

@@ -1,20 +1,29 @@
-make-signoff-2: the release run of 1.0, stopped in the top's detailed route
-============================================================================
+make-signoff-2: the release run of 1.0
+======================================
 
 ``make signoff NUM_CORES=8`` (``scripts/signoff.sh``) at commit e6661bf, in
-a fresh clone of the repository on a new machine, with an empty build
-folder, started at 12:39 UTC as the release run of 1.0. It builds the
-partition from its RTL to GDS and its views (run rdu_partition-route-6),
-judges it (run rdu_partition-signoff-6) and runs its own checks beside the
-top's flow; it builds the top on the partition's views (run
-tincal_rdu-route-12), runs the threshold-swap ECO, the final report and
-GDS, judges the top and runs the project's checks of the block.
+a fresh clone of the repository with an empty build folder, started at
+12:39 UTC as the release run of 1.0. It builds the partition from its RTL
+to GDS and its views (run rdu_partition-route-6), judges it (run
+rdu_partition-signoff-6) and runs its own checks beside the top's flow; it
+builds the top on the partition's views (run tincal_rdu-route-12), runs the
+threshold-swap ECO, the final report and GDS, judges the top (run
+tincal_rdu-signoff-10) and runs the project's checks of the block.
 
-**The run did not end.** This machine ran the routers about half as fast
-as the machine of runs make-signoff-1 and tincal_rdu-route-11, and the top
-was in the third pass of its detailed route when the run was stopped; the top's ECO,
-its sign-off run and the block's checks did not run. The script's summary
-up to then::
+**The run was made in two stretches in the same build folder.** This
+machine runs the routers about half as fast as the machine of runs
+make-signoff-1 and tincal_rdu-route-11, and the first stretch was stopped
+by hand at 18:20 UTC early in the third pass of the top's detailed route,
+because it could not end in the machine time left. The second stretch
+carried the run on in the same clone and build folder, at the same commit,
+from the saved stages: the same make targets that ``scripts/signoff.sh``
+runs for the top (``make top-finish NUM_CORES=8``, then ``make
+top-signoff`` beside the block's checks, then ``make four-state``), from
+18:50 UTC. Make found synthesis to the global route up to date and
+restarted the detailed route step from the saved global route
+(``5_1_grt.odb``), so the trunk pass and the whole detailed route ran again
+from their start. The partition's steps, which had all passed, were not
+repeated. Every step's verdict::
 
   signoff: PASS partition_flow
   signoff: PASS partition_views
@@ -22,7 +31,23 @@ up to then::
   signoff: PASS partition_trunk
   signoff: PASS partition_padding
   signoff: PASS partition_scan_shift
-  (top_flow running at the stop)
+  (first stretch stopped at 18:20 in top_flow; second stretch from 18:50)
+  signoff: PASS top_flow (23:06)
+  signoff: PASS top_signoff (23:51)      SIGNOFF OPEN tincal_rdu
+  signoff: FAIL top_trunk                24 segments below M6
+  signoff: PASS top_padding
+  signoff: PASS top_tracks
+  signoff: FAIL flat_timing              func SS setup -11.1 ps
+  signoff: FAIL clock_insertion          skew 153.4 ps
+  signoff: PASS vt_share
+  signoff: PASS utilization
+  signoff: PASS top_scan_shift
+  signoff: PASS four_state
+
+Every figure of both levels equals that of the runs it repeats: the
+partition those of rdu_partition-route-5 and -signoff-5, the top those of
+tincal_rdu-route-11, the ECO of run tincal_rdu-eco-2 and sign-off run
+tincal_rdu-signoff-9.
 
 Partition
 ---------
@@ -75,20 +100,59 @@ those of run tincal_rdu-route-11 (commit cd041e5):
      - 0 overflow, the same usage; 1,252 buffers in 846 nets and 320
        resized, as its record states
    * - Trunk routes
-     - 50 minutes
-     - n/a
-   * - Detailed route
-     - 18,913 and 2,013 violations after the first two passes (1 h 47
-       min); stopped by hand at 18:20 UTC early in the third pass
+     - 49 minutes; 24 segments below M6 beyond pin access
+     - 24
+   * - Detailed route (second stretch)
+     - 18,913, 2,013, 985, 62, 6, 6, then 4 for the stubborn-tile passes,
+       2 and 0 at the end; 3 h 59 min for the step with its trunk pass of
+       49 min (24.9 GB peak); in the first stretch the same first two
+       passes, then stopped by hand
      - 18,913, 2,013, 985, 62, 6, 4, then 0 (1 h 27 min in all)
+   * - Threshold-swap ECO
+     - 1 clock buffer, 7 slew drivers and 84 setup cells to SL in the
+       functional session; 1 hold cell in the shift session (shift hold
+       at FF +6.1 ps after it)
+     - the same swaps (run tincal_rdu-eco-2)
+   * - Final report and GDS
+     - 8 min 33 s for the report
+     - n/a
 
-The first two detailed passes ended with route-11's counts of violations.
-The run was stopped by hand at 18:20 UTC, since it could not end in the
-machine time left. The
-top's figures in the README therefore stay those of runs
-tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9, with the
-flow inputs of commit e6661bf, and release 1.0 is not made. At this
-machine's pace the whole run takes, by an estimate from the stages reached, about eight hours (partition 1 h 25
-min with its views, the top's route about 4 h), so a release run needs that
-much machine time in one stretch, or must be carried on in the same build
-folder from the stage it reached.
+
+Sign-off of the top
+-------------------
+
+Run tincal_rdu-signoff-10 (``make top-signoff``, 45 minutes), with the
+pending list of commit e6661bf::
+
+  SIGNOFF OPEN tincal_rdu (not signed off): 27 passed; open: clocks,
+  electrical, record; not applicable: frozen, antenna, rebuilt, faults
+  setup_slack_ns 0.003338 (func SS)   hold_slack_ns 0.00099 (func FF)
+  clock_slew_ps 128.705 (TT, 776 of 10,609 pins)
+  port_skew/func/SS/core_clk 0.043924 ns (at most 0.04715)
+  slew/func/SS 57 pins over (worst wire16157/A 0.3668 ns), TT 41, FF 42
+  ir_drop_pct 1.534 (VDD)   power_mw 347.12   drc_violations 0
+
+The block's checks on the same database::
+
+  trunk segments below M6                 24 (check_clock_trunk: failed)
+  pin-dense cells without padding         0 of 18,480 (passed)
+  shapes on reserved M7 tracks            0 (passed)
+  flat timing func SS setup               -11.1 ps, 6 endpoints, TNS -34.6
+  flat timing func FF hold                +1.0 ps; shift SS and FF pass
+  core_clk insertion / skew, both levels  555.6 ps / 153.4 ps (skew fails)
+  SLVT share                              top 15.6%, block 19.0% (passed)
+  scan shift, top                         17 of 17 chains (passed)
+  four-state run of the RTL               passed
+
+The hand-off views of the top were built from this database by ``make
+handoff`` after the run and read back by ``make handoff-check``
+(``doc/integration.rst``). The layout picture of the routed top
+(``runs/tincal_rdu_routed.png``), written from this run's ``6_final.odb``
+by ``make top-image``, is byte for byte the picture of route-11.
+
+Timeline on this machine: partition with its views 1 h 25 min; top
+synthesis to the clock tree about 40 minutes; global route and its repair
+58 minutes; detailed route with its trunk pass 4 h; ECO, final report and
+GDS 16 minutes; the top's sign-off run 45 minutes beside the block's
+checks. A run from an empty build folder therefore needs about 8 h 30 min
+here.

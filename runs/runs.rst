@@ -441,13 +441,23 @@ folder under the run's name.
    * - tincal_rdu-route-12
      - tincal_rdu
      - e6661bf
-     - make-signoff-2 (release run): stopped by hand early in the detailed route's third pass
-     - n/a
-     - n/a
-     - n/a
+     - GDS with the threshold-swap ECO in make-signoff-2 (release run), its detailed route carried on in the same build folder after a stop
+     - +3.3
      - 0
-     - 18,913 and 2,013 after two passes (route-11's counts)
-     - global route usage equal to route-11's; 1,256 buffers in 850 nets at its repair
+     - +1.0 (FF)
+     - 0
+     - 0 (router)
+     - the figures of route-11 with eco-2: 92 swaps, the same router passes; 1,256 buffers in 850 nets at the global route's repair
+   * - tincal_rdu-signoff-10
+     - tincal_rdu
+     - e6661bf
+     - sign-off run in make-signoff-2, SIGNOFF OPEN
+     - +3.3
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 (deck)
+     - 27 pass; open: clocks (128.7 ps), electrical (57 pins), record; the figures of signoff-9
    * - tincal_rdu-trial-2
      - tincal_rdu
      - e6661bf flow, with the gate cloning of the commit that records it

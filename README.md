@@ -14,51 +14,50 @@ AHB-Lite registers).
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made (no `v1.0`
-tag): the partition passes sign-off, the top ends SIGNOFF OPEN.
+Release 1.0 (tag `v1.0`) is the hand-off of the best routed databases of
+both levels. The design is **not signed off**: the partition passes
+sign-off, the top ends SIGNOFF OPEN. Every figure below comes from the
+release run make-signoff-2: `make signoff` from an empty build folder in a
+fresh clone at commit e6661bf (record `runs/make-signoff-2.rst`). The run
+was made in two stretches in the same build folder, because this machine
+routes at half the pace of the earlier one: it was stopped in the top's
+detailed route and carried on from the saved global route with the same
+make targets. The commits after e6661bf up to the tag change records,
+documents, the pending list's wording, the flat timing report's path lists
+and two flow options that are off by default, so `make signoff` at the tag
+runs the same flow.
 
 - The partition `rdu_partition` is signed off: **SIGNOFF PASS**, 29
-  checks, in run rdu_partition-signoff-6 of the release run make-signoff-2
-  (`make signoff` from an empty build folder in a fresh clone at commit
-  e6661bf), with the same figures to the last digit as run
-  rdu_partition-signoff-5 of make-signoff-1; its trunk, padding and scan
-  shift checks pass in the same run.
+  checks, in run rdu_partition-signoff-6 of the release run, with the same
+  figures to the last digit as run rdu_partition-signoff-5 of
+  make-signoff-1; its trunk, padding and scan shift checks pass.
 - The top `tincal_rdu` is built by the flow from its RTL to GDS on the
-  partition's views (run tincal_rdu-route-11, flow inputs of commit
-  cd041e5): zero global-route overflow and a detailed route converged to
-  zero violations. The threshold-swap ECO stage on its routed database
-  (run tincal_rdu-eco-2, commit e6661bf, now part of `make top-finish`)
-  brought setup from -23.5 ps to +3.3 ps and closed the shift hold and
-  port skew misses. Its sign-off run tincal_rdu-signoff-9 ends **SIGNOFF
-  OPEN (not signed off)**: 27 checks pass, among them slack, DRC, LVS,
-  routing, static drop and equivalence; open are clocks (clock slew 128.7
-  ps against 60 ps), electrical (57 pins over the slew limit) and record
-  (no row for a level that does not pass).
-- The project's own checks on that database: flat timing of the block
-  fails on functional setup at SS (-11.1 ps, 6 endpoints), `core_clk`
-  skew over both levels is 153.4 ps against 100 ps, and 24 clock trunk
-  segments of the top lie below M6; Vt share, padding, reserved tracks,
-  scan shift and the four-state run pass.
-- The release run make-signoff-2 did not end: on this machine the
-  partition's detailed route took 50 minutes (26 on the machine of
-  make-signoff-1), the top's global route ended with route-11's overflow
-  (0) and usage, its first two detailed passes with route-11's
-  18,913 and 2,013 violations, and the run was stopped by hand in the third
-  pass, since it could not end in the machine time left. The top's figures therefore come from runs
-  tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9, whose flow
-  inputs are those of commit e6661bf. A release run that ends is the next
-  step (record `runs/make-signoff-2.rst`).
+  partition's views (run tincal_rdu-route-12): zero global-route overflow,
+  a detailed route converged to zero violations, then the threshold-swap
+  ECO on the routed database (setup from -23.5 ps to +3.3 ps). Its sign-off
+  run tincal_rdu-signoff-10 ends **SIGNOFF OPEN (not signed off)**: 27
+  checks pass, among them slack, DRC, LVS, routing, static drop and
+  equivalence; open are clocks (clock slew 128.7 ps against 60 ps),
+  electrical (57 pins over the slew limit) and record (no row for a level
+  that does not pass). The run repeats the figures of runs
+  tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9.
+- The project's own checks in the same run: flat timing of the block fails
+  on functional setup at SS (-11.1 ps, 6 endpoints, all input budgets into
+  the ingress capture registers), `core_clk` skew over both levels is
+  153.4 ps against 100 ps, and 24 clock trunk segments of the top lie below
+  M6; Vt share, padding, reserved tracks, scan shift and the four-state run
+  pass.
 - Each miss is listed with its best figure, its cause and the attempts
   made in `signoff/pending` and under "Open items" below.
+  `signoff run --release` was not run, since the top does not pass.
 
 ## Targets and results
 
-Figures of the partition come from run rdu_partition-signoff-6 and the
-partition steps of the release run make-signoff-2 (commit e6661bf). Figures
-of the top come from run tincal_rdu-route-11 with the ECO of run
-tincal_rdu-eco-2, its sign-off run tincal_rdu-signoff-9 and the project
-checks on that database (commit e6661bf); the hand-off read-back is of the
-views of that database. Bold marks a miss.
+Figures come from the release run make-signoff-2 at commit e6661bf: the
+partition's from run rdu_partition-signoff-6 and the partition steps, the
+top's from run tincal_rdu-route-12 with its ECO, its sign-off run
+tincal_rdu-signoff-10 and the block's checks in the same run; the hand-off
+read-back is of the views built from those databases. Bold marks a miss.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -74,27 +73,27 @@ views of that database. Bold marks a miss.
 | Partition DRC, LVS, routing | clean | pass (0 violations; 11,739 markers of the deck in rules that stock blocks break too), 0 router violations | rdu_partition-signoff-6 |
 | Partition trunk segments below M5, pin-dense cells without padding | zero | 0, 0 of 8,849 | make-signoff-2, e6661bf |
 | Partition outline | 113.40 x 113.40 um | 113.40 x 113.40 um | rdu_partition-signoff-6 |
-| Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-9 (goals pass) |
-| Top global route overflow | zero | 0 gcell edges, after a few congestion iterations | tincal_rdu-route-11, cd041e5 |
-| Top detailed route | no violation | 0 violations at the end of the router's passes | tincal_rdu-route-11, cd041e5 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 pass; open: clocks, electrical, record (each miss in `signoff/pending`) | tincal_rdu-signoff-9, e6661bf |
-| Top setup / hold | no violation | +3.3 ps (func SS) / +1.0 ps (func FF); shift mode passes | tincal_rdu-signoff-9, e6661bf |
-| Flat timing of the block | no violation | func SS setup **-11.1 ps** (6 endpoints, TNS -34.6 ps); func FF hold +1.0 ps; shift SS and FF pass | `make flat-timing`, route-11 with eco-2 |
-| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 555.6 ps, **153.4 ps** (flat, SS, extracted) | `make clock-insertion`, route-11 with eco-2 |
-| Top clock slew, port skew | 60 ps, 47.15 ps | **128.7 ps** (TT, 776 of 10,609 pins), 43.9 ps (SS) | tincal_rdu-signoff-9, e6661bf |
-| Top power, static drop | drop at most 2% | 347.1 mW with the partitions, VDD 1.534%, VSS 1.305% | tincal_rdu-signoff-9, e6661bf |
-| Top DRC, LVS, routing | clean | pass (deck; markers only in rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-9, e6661bf |
-| Top slew and load | within the Liberty limits | **57 pins** over 0.32 ns at SS (41 TT, 42 FF; worst 0.367 ns SS, 0.385 ns FF), 0 over the load limit | tincal_rdu-signoff-9, e6661bf |
-| Top region fill | about half | strip 24.3%, column 41.3% of the free area (DR-9) | `make utilization`, tincal_rdu-route-11 |
-| Cells, block | about 112,000 placed | 186,688 standard cells placed over both levels | `make vt-share`, route-11 with eco-2 |
-| SRAM macros | 36 | 36 | tincal_rdu-signoff-9, e6661bf |
-| SLVT share | at most 25% | partition 20.2%, top 15.6%, block 19.0% | `make vt-share`, route-11 with eco-2 |
-| Clock trunk segments below their layers | zero | partition 0, top **24** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` (route-11 with eco-2) |
-| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` (route-11 with eco-2) |
-| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,346 in the abstract | `make top-check-tracks` (route-11), `make handoff-check` (route-11 with eco-2) |
-| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` (route-11 with eco-2) |
-| No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, make-signoff-1, repeated at f96a616 |
-| Hand-off views read back | within 1 ps of sign-off | top within 0.9 ps at every corner; partition func FF setup **1.3 ps** off | `make handoff-check` on the partition of rdu_partition-route-5 and the top of route-11 with eco-2 |
+| Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-10 (goals pass) |
+| Top global route overflow | zero | 0 gcell edges, after a few congestion iterations | tincal_rdu-route-12 (make-signoff-2) |
+| Top detailed route | no violation | 0 violations at the end of the router's passes | tincal_rdu-route-12 (make-signoff-2) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 pass; open: clocks, electrical, record (each miss in `signoff/pending`) | tincal_rdu-signoff-10 (make-signoff-2) |
+| Top setup / hold | no violation | +3.3 ps (func SS) / +1.0 ps (func FF); shift mode passes | tincal_rdu-signoff-10 (make-signoff-2) |
+| Flat timing of the block | no violation | func SS setup **-11.1 ps** (6 endpoints, TNS -34.6 ps); func FF hold +1.0 ps; shift SS and FF pass | `make flat-timing`, make-signoff-2 |
+| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 555.6 ps, **153.4 ps** (flat, SS, extracted) | `make clock-insertion`, make-signoff-2 |
+| Top clock slew, port skew | 60 ps, 47.15 ps | **128.7 ps** (TT, 776 of 10,609 pins), 43.9 ps (SS) | tincal_rdu-signoff-10 (make-signoff-2) |
+| Top power, static drop | drop at most 2% | 347.1 mW with the partitions, VDD 1.534%, VSS 1.305% | tincal_rdu-signoff-10 (make-signoff-2) |
+| Top DRC, LVS, routing | clean | pass (deck; markers only in rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-10 (make-signoff-2) |
+| Top slew and load | within the Liberty limits | **57 pins** over 0.32 ns at SS (41 TT, 42 FF; worst 0.367 ns SS, 0.385 ns FF), 0 over the load limit | tincal_rdu-signoff-10 (make-signoff-2) |
+| Top region fill | about half | strip 24.3%, column 41.3% of the free area (DR-9) | `make utilization`, make-signoff-2 |
+| Cells, block | about 112,000 placed | 186,688 standard cells placed over both levels | `make vt-share`, make-signoff-2 |
+| SRAM macros | 36 | 36 | tincal_rdu-signoff-10 (make-signoff-2) |
+| SLVT share | at most 25% | partition 20.2%, top 15.6%, block 19.0% | `make vt-share`, make-signoff-2 |
+| Clock trunk segments below their layers | zero | partition 0, top **24** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` (make-signoff-2) |
+| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` (make-signoff-2) |
+| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,346 in the abstract | `make top-check-tracks` (make-signoff-2), `make handoff-check` (make-signoff-2's databases) |
+| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` (make-signoff-2) |
+| No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, make-signoff-2 |
+| Hand-off views read back | within 1 ps of sign-off | top within 0.9 ps at every corner; partition func FF setup **1.3 ps** off | `make handoff` and `make handoff-check` on the databases of make-signoff-2 |
 
 ## Open items
 
@@ -102,10 +101,10 @@ Each miss below has its row in `signoff/pending` with the same figure.
 
 | Miss | Best figure | Cause | Attempts |
 | --- | --- | --- | --- |
-| Top clock slew | 128.7 ps at TT against 60 ps, 776 of 10,609 clock pins | the header array's gated registers hang directly on their clock gates, and the core reset synchronizer's second stage on a long leaf | gates sized to 60 ps at SS (route-11); trees below the gated nets whose flops spread over more than 35 um (route-9, route-10: about 5,300 more hold buffers and global-route overflow over partition 1); a third attempt, a tree below each gate inserted by ECO on the routed database with its own hold check, is not made |
+| Top clock slew | 128.7 ps at TT against 60 ps, 776 of 10,609 clock pins | the header array's gated registers hang directly on their clock gates, whose registers spread up to 145 um apart, and the core reset synchronizer's two registers on a long leaf of the tree | gates sized to 60 ps at SS (route-11); trees below the gated nets whose flops spread over more than 35 um (route-9, route-10: about 5,300 more hold buffers and global-route overflow over partition 1); gates cloned, one copy for each group of registers within 25 um, and gates moved to their registers (trial-2: clock pins over the limit's estimate 942 to 8 at global route, zero overflow, 84 hold buffers at the tree step against 244; not yet routed in detail, so `TOP_GATE_CLONE_SPAN` stays 0) |
 | Top slew | 57 pins over 0.32 ns at SS (41 TT, 42 FF), worst 0.367 ns | nets that need buffers: a 186 um two-pin net, the queue's 51-load net, and the lower partitions' rows into the rounding units' capture registers after their M7 crossing | repair at a slew margin of 40% on global-route wires (route-11: 126 to 62 pins); SLVT drivers by ECO (eco-2: 62 to 57); buffering with a new route of every signal net (eco-1, made timing worse) |
-| Flat timing | func setup -11.1 ps at SS, 6 endpoints | not yet read path by path (the flat report gives figures only); the top's timing ECO times the top on the partitions' Liberty models, which read +3.3 ps where flat timing with each copy's parasitics reads -11.1 ps | the partitions' own clock latency given to the tree (route-3 on); SLVT swaps on every path under 5 ps by the ECO (eco-2: -23.8 to -11.1); repairs with new buffers and a new route of every signal net (eco-1, made timing worse) |
-| `core_clk` skew over both levels | 153.4 ps against 100 ps (insertion 555.6 ps) | the header array's `row_selected` registers behind its select clock gate are the latest sinks, result FIFO registers the earliest | partition clock pins balanced to the partitions' own latency (route-3 on); trees below the gated nets (route-9, route-10); gates sized to 60 ps (route-11) |
+| Flat timing | func setup -11.1 ps at SS, 6 endpoints | all six are input budgets of `ing_data` into the ingress capture registers: the budget counts from the register clock pin nearest the mean arrival over every register, 409.0 ps at the top's sign-off but 452.8 ps in flat timing with the partitions' registers, and the capture registers are clocked at 373.1 ps behind an input path of 200 ps (a 75.8 ps hold buffer and two wire buffers); the flow aligns port registers with the top's own mean only | the partitions' own clock latency given to the tree (route-3 on); SLVT swaps on every path under 5 ps by the ECO (eco-2: -23.8 to -11.1); repairs with new buffers and a new route of every signal net (eco-1, made timing worse); not yet tried: aligning the ingress capture registers with the block-wide mean |
+| `core_clk` skew over both levels | 153.4 ps against 100 ps (insertion 555.6 ps) | the header array's `row_selected` registers behind its select clock gate are the latest sinks, result FIFO registers the earliest | partition clock pins balanced to the partitions' own latency (route-3 on); trees below the gated nets (route-9, route-10); gates sized to 60 ps (route-11); gate cloning (trial-2: the latest arrival 66 ps earlier at the tree step, not yet routed in detail) |
 | Top clock trunk below M6 | 24 segments | short jogs at pins of clock buffers and gates | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11: 24); a third attempt, pin access of the trunk buffers from M6, is not made |
 | Top region fill | strip 24.3%, column 41.3% against about half | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
