@@ -468,3 +468,13 @@ folder under the run's name.
      - 0
      - not run
      - 962 clock gate copies, 84 hold buffers at the tree step (244 in route-12, 3,752 in variant A); clock pins over 66 ps at SS in the global-route estimate 8 (942 in route-12, 64 in variant A)
+   * - tincal_rdu-trial-3
+     - tincal_rdu
+     - e6661bf flow, with the window option of commit c1ce72d
+     - trunk pass alone, trial: pin windows of 0.3 and 0.5 um on route-12's trunk input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37 after five passes at 0.3 um (stopped, not converging)
+     - 24 segments below M6 with the flow's 0.8 um windows; no smaller count reached

@@ -32,7 +32,7 @@ of make-signoff-2), beside that run.
      - converged in 49 minutes; 24 segments below M6
    * - 0.3 um
      - 350, 42, 40, 37, 37
-     - not converging: stopped by hand in the sixth pass after 2 h 10 min;
+     - not converging: stopped by hand in the sixth pass after 2 h 15 min;
        the segment count was not reached
    * - 0.5 um
      - 313 after the first pass (see below)
