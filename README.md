@@ -126,12 +126,13 @@ checks and `signoff run --early`, and the top's synthesis with `signoff run
 | `make partition-finish`, `make partition-views` | the partition to GDS, and its LEF, Liberty (one corner a session), netlist, GDS and SPEF for the top |
 | `make partition-eco` | timing ECO on the routed partition, then its final report and GDS |
 | `make top-finish` | the top to GDS on the partition's views, with the timing ECO between the route and the final report (`top-do-STEP` restarts one step) |
+| `TOP_GATE_CLONE_SPAN=25`, `TRUNK_PIN_MARGIN=0.5` | flow options, off or at their former value by default: clock gates cloned by the spread of their registers (run tincal_rdu-trial-2), and the trunk pass's pin windows (run tincal_rdu-trial-3) |
 | `make top-eco` | the top's timing ECO alone on its routed database (threshold swaps that move no cell and no wire, `flow/tincal_rdu/eco_vt.tcl`), then its final report and GDS |
 | `make top-eco-reroute` | a trial ECO that routes every signal net again (run tincal_rdu-eco-1 made timing worse; not part of `make signoff`) |
 | `make top-route-trial`, `make top-finish-trial` | the top's trial route from its clock tree, with the global route's congestion allowed, then its GDS |
 | `make top-grt-pdn-trial` | a global-route trial of a changed power grid on the top's clock-tree database (a trial; its database feeds no step) |
 | `make partition-signoff`, `make top-signoff` | the sign-off run of one level |
-| `make flat-timing`, `make clock-insertion` | flat timing of the block with every partition copy's parasitics, and `core_clk` insertion and skew over both levels |
+| `make flat-timing`, `make clock-insertion` | flat timing of the block with every partition copy's parasitics (the worst endpoints and path of each session beside its report, `build/checks/flat/MODE_CORNER.paths`), and `core_clk` insertion and skew over both levels |
 | `make vt-share`, `make utilization` | SLVT share and fill of each level and top region |
 | `make partition-check-trunk`, `make partition-check-padding`, `make top-check-trunk`, `make top-check-padding`, `make top-check-tracks` | the manufacturability figures |
 | `make scan-shift-partition`, `make scan-shift-top`, `make four-state` | scan shift through every chain, and the four-state simulation |
