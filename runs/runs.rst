@@ -476,5 +476,5 @@ folder under the run's name.
      - n/a
      - n/a
      - n/a
-     - 37 after five passes at 0.3 um (stopped, not converging)
-     - 24 segments below M6 with the flow's 0.8 um windows; no smaller count reached
+     - 37 after five passes at 0.3 um (stopped, not converging); 0 at 0.5 um
+     - 23 segments below M6 at 0.5 um, 24 with the flow's 0.8 um windows

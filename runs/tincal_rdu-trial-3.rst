@@ -35,9 +35,19 @@ of make-signoff-2), beside that run.
      - not converging: stopped by hand in the sixth pass after 2 h 15 min;
        the segment count was not reached
    * - 0.5 um
-     - 313 after the first pass (see below)
-     - running when this record was written
+     - 313, 9, 5, then 1 for eight passes, and 0
+     - converged in 1 h 46 min (four threads); **23** segments below M6
 
 With 0.3 um the router cannot clear 37 violations near pins whose access
-needs more room than the window leaves. Neither margin has given a
-trunk with fewer segments below M6, so the flow keeps 0.8 um.
+needs more room than the window leaves. With 0.5 um it converges, and one
+segment fewer lies below M6. The ten segments that the pass prints are the
+same jogs as at 0.8 um, among them the M5 step of
+``clknet_0_clknet_column_gates_tap`` at x = 17.052 um and the M2 and M3
+approach of ``clknet_4_14_0_clknet_column_gates_tap``, so the windows of
+other trunk pins are not their cause, or not the only one. Where each jog
+lies against the nearest pins was not measured; a likely cause, not yet
+checked, is trunk pins that stand close together, between whose access
+points the router steps below M6. Narrower windows do not remove them; the
+attempts left are to place trunk buffers and gates apart, or to reach their
+pins from M6 directly. The flow keeps 0.8 um, since one
+segment fewer does not justify a new full route of the top on its own.

@@ -105,7 +105,7 @@ Each miss below has its row in `signoff/pending` with the same figure.
 | Top slew | 57 pins over 0.32 ns at SS (41 TT, 42 FF), worst 0.367 ns | nets that need buffers: a 186 um two-pin net, the queue's 51-load net, and the lower partitions' rows into the rounding units' capture registers after their M7 crossing | repair at a slew margin of 40% on global-route wires (route-11: 126 to 62 pins); SLVT drivers by ECO (eco-2: 62 to 57); buffering with a new route of every signal net (eco-1, made timing worse) |
 | Flat timing | func setup -11.1 ps at SS, 6 endpoints | all six are input budgets of `ing_data` into the ingress capture registers: the budget counts from the register clock pin nearest the mean arrival over every register, 409.0 ps at the top's sign-off but 452.8 ps in flat timing with the partitions' registers, and the capture registers are clocked at 373.1 ps behind an input path of 200 ps (a 75.8 ps hold buffer and two wire buffers); the flow aligns port registers with the top's own mean only | the partitions' own clock latency given to the tree (route-3 on); SLVT swaps on every path under 5 ps by the ECO (eco-2: -23.8 to -11.1); repairs with new buffers and a new route of every signal net (eco-1, made timing worse); not yet tried: aligning the ingress capture registers with the block-wide mean |
 | `core_clk` skew over both levels | 153.4 ps against 100 ps (insertion 555.6 ps) | the header array's `row_selected` registers behind its select clock gate are the latest sinks, result FIFO registers the earliest | partition clock pins balanced to the partitions' own latency (route-3 on); trees below the gated nets (route-9, route-10); gates sized to 60 ps (route-11); gate cloning (trial-2: the latest arrival 66 ps earlier at the tree step, not yet routed in detail) |
-| Top clock trunk below M6 | 24 segments | short jogs at pins of clock buffers and gates, in the pin windows of nearby trunk pins where the lower layers are open | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11 and route-12: 24); narrower pin windows (trial-3: at 0.3 um the trunk pass stopped converging at 37 violations) |
+| Top clock trunk below M6 | 24 segments | short jogs at pins of clock buffers and gates, in the pin windows of nearby trunk pins where the lower layers are open | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11 and route-12: 24); narrower pin windows (trial-3: at 0.3 um the trunk pass stopped converging at 37 violations; at 0.5 um 23 segments, the same jogs) |
 | Top region fill | strip 24.3%, column 41.3% against about half | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
