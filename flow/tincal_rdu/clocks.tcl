@@ -743,3 +743,351 @@ proc clone_spread_gates { limit } {
   puts [format "Clock gates over %.0f um of spread cloned: %d, with %d copies; %d gates moved to their registers" \
     $limit $cloned $clones $moved]
 }
+
+# Return the core_clk registers that capture the inputs of the ingress and
+# result ports
+proc input_register_pins { } {
+  set registers {}
+  foreach pin [get_fanout -from [get_ports -filter "direction == input" {ing_* res_*}] -endpoints_only -flat] {
+    if { ![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst_name] } {
+      continue
+    }
+    set clock_pin [sta::find_pin "$inst_name/CLK"]
+    if { $clock_pin ne "NULL" && [lsearch -exact $registers $clock_pin] < 0 } {
+      lappend registers $clock_pin
+    }
+  }
+  return $registers
+}
+
+# Delay the input registers of the ingress and result ports to the mean
+# clock arrival over the top's registers, less a margin
+# The input budgets count from the register nearest the mean arrival over
+# every register. The top's sign-off takes that mean over the top's own
+# registers (409.0 ps), flat timing over the partitions' registers too
+# (452.8 ps), and the ingress capture registers, aligned only with the port
+# registers' mean, sat at 373.1 ps: flat timing missed setup into them by
+# 11.1 ps (run tincal_rdu-route-12). Each leaf net's early input registers
+# get a delay buffer of their own; in up to two more rounds, a leaf whose
+# earliest input register is still early gets another buffer ahead of it.
+# The arrivals are estimated once a round, since an estimate of the whole
+# top takes about as long as a round's edits.
+proc delay_input_registers { margin } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk slow]
+  set target [expr { $mean - $margin }]
+  set pins [input_register_pins]
+  if { ![llength $pins] } {
+    error "no input registers found behind the ingress and result ports"
+  }
+  set leaves [dict create]
+  set early 0
+  set first_before 1e9
+  foreach pin $pins {
+    set arrival [pin_arrival $pin]
+    set first_before [expr { min($first_before, $arrival) }]
+    if { $arrival < $target } {
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
+      incr early
+    }
+  }
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set added 0
+  set index 0
+  # first round: a buffer of their own for each leaf's early registers
+  set heads {}
+  dict for { net_name entries } $leaves {
+    set net [$block findNet $net_name]
+    set iterms [lmap entry $entries { lindex $entry 0 }]
+    lassign [pins_centroid $iterms] x y
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set name "input_delay_[incr index]"
+    set buffer [add_clock_buffer BUFx4_ASAP7_75t_L $net $iterms $x $y $name]
+    place_in_core $buffer $x $y
+    incr added
+    lappend heads [list $buffer [lmap entry $entries { lindex $entry 1 }] $name]
+  }
+  # further rounds: one more buffer ahead of each head still early
+  for { set round 1 } { $round < 3 } { incr round } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set next {}
+    foreach head $heads {
+      lassign $head buffer leaf_pins name
+      set first [tcl::mathfunc::min {*}[lmap pin $leaf_pins { pin_arrival $pin }]]
+      if { $first >= $target - 5.0 } {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set source [$input getNet]
+      lassign [$buffer getLocation] x y
+      set y [expr { $y + (($round % 2) ? 1 : -1) * $row_height }]
+      set ahead [add_clock_buffer BUFx4_ASAP7_75t_L $source [list $input] $x $y "${name}_ahead_$round"]
+      $input disconnect
+      $input connect [[$ahead findITerm Y] getNet]
+      place_in_core $ahead $x $y
+      incr added
+      lappend next [list $ahead $leaf_pins $name]
+    }
+    set heads $next
+    if { ![llength $heads] } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set first_after 1e9
+  foreach pin $pins {
+    set first_after [expr { min($first_after, [pin_arrival $pin]) }]
+  }
+  puts [format "Input registers: %d, %d earlier than %.1f ps (mean %.1f less %.1f) on %d leaf nets, %d delay buffers; earliest %.1f to %.1f ps" \
+    [llength $pins] $early $target $mean $margin [dict size $leaves] $added $first_before $first_after]
+}
+
+# Give the registers over a clock slew target their own buffer
+# A leaf of the tree that reaches registers far from the rest left them
+# over the slew limit: the core reset synchronizer's two stages, on a long
+# wire of a second-level buffer, read 75.4 ps at the slow corner at global
+# route with gate cloning, where the limit is 60 ps at the typical corner
+# (run tincal_rdu-trial-2). The registers of a net over the target get a
+# buffer at their middle, driven from the same net; gated nets are left to
+# the gates' sizing and cloning, since a buffer below a gate delays the
+# latest sinks.
+proc buffer_slow_clock_leaves { target } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set nets [dict create]
+  set over 0
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr { max($worst, $slew) }]
+    if { $slew <= $target } {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if { $iterm == "NULL" || [$iterm getInst] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    incr over
+    if { $driver == "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    dict lappend nets [$net getName] $iterm
+  }
+  set block [ord::get_db_block]
+  set index 0
+  dict for { net_name iterms } $nets {
+    set net [$block findNet $net_name]
+    lassign [pins_centroid $iterms] x y
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set buffer [add_clock_buffer BUFx4_ASAP7_75t_L $net $iterms $x $y "leaf_slew_[incr index]"]
+    place_in_core $buffer $x $y
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set after 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set after [expr { max($after, [get_property $pin slew_max]) }]
+  }
+  puts [format "Register clock pins over %.1f ps of slew: %d (worst %.1f ps); %d ungated leaf nets buffered; worst now %.1f ps" \
+    $target $over $worst $index $after]
+}
+
+# Return the cell whose clock input sets a register's arrival: the topmost
+# clock gate above it, or without a gate the buffer that drives it
+proc clock_head { iterm } {
+  set net [$iterm getNet]
+  set leaf [$net getFirstOutput]
+  if { $leaf == "NULL" } {
+    return "NULL"
+  }
+  set head [$leaf getInst]
+  set gate "NULL"
+  set inst $head
+  while { 1 } {
+    set master_name [[$inst getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      set gate $inst
+      set input [$inst findITerm CLK]
+    } elseif { [regexp {^(BUF|INV)} $master_name] } {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return [expr { $gate != "NULL" ? $gate : $head }]
+}
+
+# Bring the earliest and latest registers of the top towards the mean
+# Over both levels the clock skew limit is 100 ps. With the gates cloned,
+# the top's registers at SS on placement wires spread from 388.5 ps (result
+# FIFO entries) to 508.6 ps (the result port's registers below their gate),
+# around a mean of 435 ps, and the partitions' registers lie near 432 to
+# 447 ps. A leaf whose registers arrive earlier than the mean less low gets
+# a delay buffer for them. A clock gate, or without a gate the leaf buffer,
+# whose registers arrive later than the mean plus high takes its clock from
+# an earlier net of the ungated tree, by the excess, no further than its
+# earliest register allows; twice, since the new wire adds delay.
+# Tried at 40 and 50 ps (run tincal_rdu-trial-4): the earliest registers
+# moved from 387.3 to 392.9 ps, but the latest from 506.3 to 519.0 ps, since
+# the result port's gates, already fed at about the mean, reach their
+# registers 84 ps after their clock pin, and the earlier nets lie far from
+# them; FF hold after the repair read -15.3 ps. The option stays off.
+proc trim_clock_tails { low high } {
+  set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk slow]
+  set floor [expr { $mean - $low }]
+  set ceiling [expr { $mean + $high }]
+  set arrivals [dict create]
+  dict for { pin corners } [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set spread_before [list [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+  # early leaves
+  set early [dict create]
+  dict for { name arrival } $arrivals {
+    if { $arrival < $floor } {
+      set iterm [lindex [sta::sta_to_db_pin [sta::find_pin $name]] 0]
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  set index 0
+  dict for { net_name iterms } $early {
+    set net [$block findNet $net_name]
+    lassign [pins_centroid $iterms] x y
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    set buffer [add_clock_buffer BUFx4_ASAP7_75t_L $net $iterms $x $y "early_delay_[incr index]"]
+    place_in_core $buffer $x $y
+  }
+  # late heads: the excess of each, and the room below its earliest register
+  set heads [dict create]
+  dict for { name arrival } $arrivals {
+    set iterm [lindex [sta::sta_to_db_pin [sta::find_pin $name]] 0]
+    set head [clock_head $iterm]
+    if { $head == "NULL" } {
+      continue
+    }
+    set key [$head getName]
+    if { ![dict exists $heads $key] } {
+      dict set heads $key [list $arrival $arrival]
+    } else {
+      lassign [dict get $heads $key] least greatest
+      dict set heads $key [list [expr { min($least, $arrival) }] [expr { max($greatest, $arrival) }]]
+    }
+  }
+  set late {}
+  dict for { key span } $heads {
+    lassign $span least greatest
+    set shift [expr { min($greatest - $ceiling, $least - $floor) }]
+    if { $greatest > $ceiling && $shift > 5.0 } {
+      lappend late [list [$block findInst $key] $shift]
+    }
+  }
+  set candidates {}
+  foreach entry [clock_tree_nets [$block findNet core_clk]] {
+    set net [lindex $entry 0]
+    set usable 1
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set usable 0
+      }
+    }
+    if { $usable && ![string match clknet_partition* [$net getName]] } {
+      lappend candidates [list $net [net_arrival $net]]
+    }
+  }
+  set moved {}
+  foreach entry $late {
+    lassign $entry head shift
+    set input [$head findITerm [expr { [string match ICG* [[$head getMaster] getName]] ? "CLK" : "A" }]]
+    lappend moved [list $head $input [net_arrival [$input getNet]] $shift]
+  }
+  for { set round 0 } { $round < 2 } { incr round } {
+    foreach entry $moved {
+      lassign $entry head input start shift
+      set wanted [expr { $start - $shift }]
+      lassign [$head getLocation] hx hy
+      set best "NULL"
+      set best_cost 0
+      foreach candidate $candidates {
+        lassign $candidate net arrival
+        if { $arrival > $start - 2.0 } {
+          continue
+        }
+        lassign [net_source_xy $net] sx sy
+        # 1 ps for each 10 um of wire to the head, on top of the error
+        set cost [expr { abs($arrival - $wanted) + (abs($sx - $hx) + abs($sy - $hy)) / $dbu / 10.0 }]
+        if { $best == "NULL" || $cost < $best_cost } {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if { $best != "NULL" } {
+        $input disconnect
+        $input connect $best
+      }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    # the next round aims at the remaining excess
+    set next {}
+    foreach entry $moved {
+      lassign $entry head input start shift
+      set greatest -1e9
+      set least 1e9
+      foreach iterm [clock_head_sinks $head] {
+        set arrival [pin_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        set greatest [expr { max($greatest, $arrival) }]
+        set least [expr { min($least, $arrival) }]
+      }
+      set error [expr { min($greatest - $ceiling, $least - $floor) }]
+      lappend next [list $head $input $start [expr { $shift + $error }]]
+    }
+    set moved $next
+  }
+  set after {}
+  dict for { pin corners } [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend after [sta::time_sta_ui [dict get $corners slow]]
+  }
+  puts [format "Clock tails: mean %.1f ps, window %.1f to %.1f ps; %d early leaves delayed, %d late heads fed earlier; registers from %.1f-%.1f to %.1f-%.1f ps" \
+    $mean $floor $ceiling [dict size $early] [llength $moved] {*}$spread_before \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  foreach entry $moved {
+    lassign $entry head input start shift
+    puts [format "  %-60s from %.1f ps, fed from %s" [$head getName] $start [[$input getNet] getName]]
+  }
+}
+
+# Return the register clock pins below a clock head
+proc clock_head_sinks { head } {
+  set output [expr { [string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y" }]
+  set sinks {}
+  foreach entry [clock_tree_nets [[$head findITerm $output] getNet] 1] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if { [$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}

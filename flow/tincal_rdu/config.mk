@@ -114,9 +114,23 @@ export TOP_GATE_TREE_SPAN ?= 1000
 # for each group of nearby flops, and gates far from their flops move to
 # them (clock.tcl). At 25 um the trial of run tincal_rdu-trial-2 took the
 # clock pins over the slew limit's estimate from 942 to 8 at global route,
-# with 160 fewer hold buffers and zero overflow; it is not yet routed in
-# detail, so it stays off (0).
-export TOP_GATE_CLONE_SPAN ?= 0
+# with 160 fewer hold buffers and zero overflow; 0 turns it off.
+export TOP_GATE_CLONE_SPAN ?= 25
+# The ingress and result ports' input registers are delayed to the top's
+# mean clock arrival less this many ps, so that flat timing, whose mean
+# also counts the partitions' registers, keeps the input budgets
+# (timing.tcl); empty: off.
+export TOP_INPUT_REGISTER_MARGIN ?= 10
+# Registers of ungated leaf nets whose clock slew at the slow corner
+# exceeds this many ps get a buffer at their middle (timing.tcl), the
+# target to which the gates are sized; empty: off.
+export TOP_LEAF_SLEW_TARGET ?= 60
+# Registers of the top earlier than the mean arrival less the first figure,
+# or later than the mean plus the second, in ps at the slow corner, are
+# brought towards the mean (timing.tcl), for the clock skew over both
+# levels; empty: off. At "40 50" the latest registers came later, not
+# earlier (run tincal_rdu-trial-4), so it stays off.
+export TOP_CLOCK_TRIM ?=
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # The port budgets count from the built tree, so the constraints are read

@@ -29,6 +29,18 @@ delay_region_taps [expr { $partition_mean - 20.0 }]
 # limit is 60 ps at TT (about 70 at SS).
 size_direct_gates 60.0
 delay_early_port_registers 30.0
+# Options (config.mk): input registers delayed to the top's mean arrival
+# less a margin, buffers for the registers of ungated leaves over a slew
+# target, and the earliest and latest registers brought towards the mean
+if { [info exists ::env(TOP_INPUT_REGISTER_MARGIN)] && $::env(TOP_INPUT_REGISTER_MARGIN) ne "" } {
+  delay_input_registers $::env(TOP_INPUT_REGISTER_MARGIN)
+}
+if { [info exists ::env(TOP_LEAF_SLEW_TARGET)] && $::env(TOP_LEAF_SLEW_TARGET) ne "" } {
+  buffer_slow_clock_leaves $::env(TOP_LEAF_SLEW_TARGET)
+}
+if { [info exists ::env(TOP_CLOCK_TRIM)] && $::env(TOP_CLOCK_TRIM) ne "" } {
+  trim_clock_tails {*}$::env(TOP_CLOCK_TRIM)
+}
 global_connect
 detailed_placement
 
