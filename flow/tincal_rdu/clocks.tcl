@@ -745,11 +745,18 @@ proc clone_spread_gates { limit } {
 }
 
 # Return the core_clk registers that capture the inputs of the ingress and
-# result ports
+# result ports. Clock gates whose enable an input reaches are left out: as
+# such endpoints, the result port's output and skid gates were delayed with
+# the registers, and their registers came 70 ps after the mean (the first
+# tree step of run tincal_rdu-route-13).
 proc input_register_pins { } {
   set registers {}
   foreach pin [get_fanout -from [get_ports -filter "direction == input" {ing_* res_*}] -endpoints_only -flat] {
     if { ![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst_name] } {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if { $iterm != "NULL" && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
       continue
     }
     set clock_pin [sta::find_pin "$inst_name/CLK"]
@@ -849,18 +856,25 @@ proc delay_input_registers { margin } {
     [llength $pins] $early $target $mean $margin [dict size $leaves] $added $first_before $first_after]
 }
 
-# Give the registers over a clock slew target their own buffer
+# Move the registers over a clock slew target to a nearby leaf of the tree
 # A leaf of the tree that reaches registers far from the rest left them
-# over the slew limit: the core reset synchronizer's two stages, on a long
-# wire of a second-level buffer, read 75.4 ps at the slow corner at global
-# route with gate cloning, where the limit is 60 ps at the typical corner
-# (run tincal_rdu-trial-2). The registers of a net over the target get a
-# buffer at their middle, driven from the same net; gated nets are left to
-# the gates' sizing and cloning, since a buffer below a gate delays the
-# latest sinks.
+# over the slew limit: the core reset synchronizer's two registers, in the
+# north strip, hung on a buffer of the west column's tree 115 um away
+# (124.8 ps at SS on placement wires, and 75.4 ps at global route with gate
+# cloning in run tincal_rdu-trial-2, where the limit is 60 ps at TT). A
+# buffer at their middle on the same wire brought the slew to 60 ps, but
+# the registers to 503 ps, 70 ps after the top's mean (first tree steps of
+# run tincal_rdu-route-13). The registers of an ungated net over the target
+# therefore move to the nearest leaf net of the ungated tree within 30 um
+# whose driver's arrival lies within 20 ps before the top's mean, and get a
+# buffer at their middle only where there is none; gated nets are left to
+# the gates' sizing and cloning.
 proc buffer_slow_clock_leaves { target } {
+  set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk slow]
   set nets [dict create]
   set over 0
   set worst 0.0
@@ -882,16 +896,60 @@ proc buffer_slow_clock_leaves { target } {
     }
     dict lappend nets [$net getName] $iterm
   }
-  set block [ord::get_db_block]
-  set index 0
+  # leaf nets of the ungated tree: driven by a buffer, with registers
+  set leaves {}
+  foreach entry [clock_tree_nets [$block findNet core_clk]] {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] } {
+        set registers -1000
+      } elseif { [$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [$master getName]] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 } {
+      lappend leaves [list $net [net_arrival $net]]
+    }
+  }
+  set moved 0
+  set buffered 0
   dict for { net_name iterms } $nets {
     set net [$block findNet $net_name]
     lassign [pins_centroid $iterms] x y
+    set best "NULL"
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_net arrival
+      if { $leaf_net eq $net || $arrival > $mean || $arrival < $mean - 20.0 } {
+        continue
+      }
+      lassign [net_source_xy $leaf_net] sx sy
+      set distance [expr { (abs($sx - $x) + abs($sy - $y)) / $dbu }]
+      if { $distance <= 30.0 && ($best == "NULL" || $distance < $best_distance) } {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
     foreach iterm $iterms {
       $iterm disconnect
     }
-    set buffer [add_clock_buffer BUFx4_ASAP7_75t_L $net $iterms $x $y "leaf_slew_[incr index]"]
-    place_in_core $buffer $x $y
+    if { $best != "NULL" } {
+      foreach iterm $iterms {
+        $iterm connect $best
+      }
+      incr moved
+      puts [format "  %d registers of %s moved to %s, %.1f um away" [llength $iterms] $net_name [$best getName] $best_distance]
+    } else {
+      set buffer [add_clock_buffer BUFx4_ASAP7_75t_L $net $iterms $x $y "leaf_slew_[incr buffered]"]
+      place_in_core $buffer $x $y
+      puts [format "  %d registers of %s on a buffer of their own" [llength $iterms] $net_name]
+    }
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -899,8 +957,8 @@ proc buffer_slow_clock_leaves { target } {
   foreach pin [sta::all_registers -clock_pins] {
     set after [expr { max($after, [get_property $pin slew_max]) }]
   }
-  puts [format "Register clock pins over %.1f ps of slew: %d (worst %.1f ps); %d ungated leaf nets buffered; worst now %.1f ps" \
-    $target $over $worst $index $after]
+  puts [format "Register clock pins over %.1f ps of slew: %d (worst %.1f ps); %d ungated groups moved to a nearby leaf, %d buffered; worst now %.1f ps" \
+    $target $over $worst $moved $buffered $after]
 }
 
 # Return the cell whose clock input sets a register's arrival: the topmost

@@ -122,8 +122,9 @@ export TOP_GATE_CLONE_SPAN ?= 25
 # (timing.tcl); empty: off.
 export TOP_INPUT_REGISTER_MARGIN ?= 10
 # Registers of ungated leaf nets whose clock slew at the slow corner
-# exceeds this many ps get a buffer at their middle (timing.tcl), the
-# target to which the gates are sized; empty: off.
+# exceeds this many ps move to a nearby leaf net near the mean arrival, or
+# get a buffer of their own (timing.tcl); the target to which the gates
+# are sized; empty: off.
 export TOP_LEAF_SLEW_TARGET ?= 60
 # Registers of the top earlier than the mean arrival less the first figure,
 # or later than the mean plus the second, in ps at the slow corner, are
