@@ -478,3 +478,33 @@ folder under the run's name.
      - n/a
      - 37 after five passes at 0.3 um (stopped, not converging); 0 at 0.5 um
      - 23 segments below M6 at 0.5 um, 24 with the flow's 0.8 um windows
+   * - tincal_rdu-trial-4
+     - tincal_rdu
+     - 676e6f0 flow, with the trim option of commit a699841
+     - clock tree step, trial: the earliest and latest registers brought towards the mean (``TOP_CLOCK_TRIM="40 50"``)
+     - -0.4
+     - -0.4
+     - +17.3 (SS), -15.3 (FF)
+     - n/a
+     - not run
+     - the top's registers 392.9 to 519.0 ps (387.3 to 506.3 without): the latest came later; option off
+   * - tincal_rdu-route-13
+     - tincal_rdu
+     - a699841 flow, with its three clock options on
+     - GDS with the threshold-swap ECO, working build folder
+     - +5.1 (flow's session)
+     - 0
+     - -31.1 (FF, flow's session)
+     - 0
+     - 2 (router, at partition 0's edge)
+     - 962 clock gate copies; 1,286 buffers in 864 nets at the global route's repair; trunk segments below M6 8
+   * - tincal_rdu-signoff-11
+     - tincal_rdu
+     - a699841
+     - sign-off run on route-13, SIGNOFF FAIL
+     - -1.7
+     - -1.7
+     - -2.1 (shift FF)
+     - 0
+     - 0 (deck)
+     - 15 pass; clock slew 48.9 ps (passes), 24 slew pins; three gate copies unclocked, one open net; insertion 501.7 ps, skew 116.1 ps over both levels; flat -14.1 ps

@@ -106,13 +106,30 @@ close $channel
 file delete $annotation_file
 set unannotated {}
 set listed 0
+set driver ""
+set missing_loads {}
 foreach line $lines {
   if { [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] } {
+    set driver ""
+    continue
+  }
+  # Under a partially annotated driver, each load pin that its parasitics
+  # miss, indented one step further: the driver counts as loaded without
+  # parasitics, once.
+  if { [regexp {^  (\S+)$} $line -> load] } {
+    if { $driver eq "" } {
+      error "load pin without its driver in the parasitic annotation report: $line"
+    }
+    if { [lsearch -exact $unannotated $driver] < 0 } {
+      lappend unannotated $driver
+    }
+    lappend missing_loads "$driver -> $load"
     continue
   }
   if { ![regexp {^ (\S+)$} $line -> name] } {
     error "unparsed line in the parasitic annotation report: $line"
   }
+  set driver $name
   incr listed
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
@@ -131,6 +148,9 @@ foreach line $lines {
   }
 }
 puts "  [llength $unannotated] loaded drivers without parasitics, $listed listed without loads or parasitics"
+foreach entry [lrange $missing_loads 0 9] {
+  puts "  load without parasitics: $entry"
+}
 
 # Read the top's constraints against the built tree
 set sdc_file $::env(FLAT_SDC)

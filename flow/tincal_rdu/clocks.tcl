@@ -666,6 +666,28 @@ proc pins_centroid { iterms } {
   return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
 }
 
+# Place a clock gate at a point no other clock sink occupies
+# The tree builder leaves one of two sinks at the same point unconnected:
+# in run tincal_rdu-route-13 three gate copies placed at the middle of
+# their registers shared their point with another gate's copy, reached the
+# tree step's database with no clock, and six registers went unclocked
+# (gate-level simulation failed). The gate steps one site to the east until
+# its point is free; the points in use are kept in ::clock_sink_points.
+proc place_clock_gate { inst x y } {
+  place_in_core $inst $x $y
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  lassign [$inst getLocation] px py
+  set tries 0
+  while { [dict exists $::clock_sink_points "$px,$py"] && $tries < 100 } {
+    incr tries
+    place_in_core $inst [expr { $px + $step }] $py
+    lassign [$inst getLocation] px py
+  }
+  dict set ::clock_sink_points "$px,$py" [$inst getName]
+}
+
 # Clone each clock gate whose registers spread over more than limit um, so
 # that every copy drives one group of nearby registers from the group's
 # middle. The copies share the gate's clock, enable and test-enable nets, so
@@ -684,6 +706,14 @@ proc clone_spread_gates { limit } {
   set cloned 0
   set clones 0
   set moved 0
+  # the points of every clock sink that stays where it is
+  set ::clock_sink_points [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] && [$inst findITerm CLK] != "NULL" } {
+      dict set ::clock_sink_points [join [$inst getLocation] ,] [$inst getName]
+    }
+  }
   foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     if { $net == "NULL" } {
@@ -705,7 +735,8 @@ proc clone_spread_gates { limit } {
       lassign [pins_centroid $sinks] x y
       lassign [$gate getLocation] gate_x gate_y
       if { (abs($gate_x - $x) + abs($gate_y - $y)) / $dbu > $limit / 2.0 } {
-        place_in_core $gate $x $y
+        dict unset ::clock_sink_points "$gate_x,$gate_y"
+        place_clock_gate $gate $x $y
         incr moved
       }
       continue
@@ -717,7 +748,9 @@ proc clone_spread_gates { limit } {
     }
     # The gate keeps the first group and moves to its middle.
     lassign [pins_centroid [lindex $groups 0]] x y
-    place_in_core $gate $x $y
+    lassign [$gate getLocation] gate_x gate_y
+    dict unset ::clock_sink_points "$gate_x,$gate_y"
+    place_clock_gate $gate $x $y
     set index 0
     foreach group [lrange $groups 1 end] {
       incr index
@@ -736,7 +769,7 @@ proc clone_spread_gates { limit } {
         $iterm connect $clone_net
       }
       lassign [pins_centroid $group] x y
-      place_in_core $clone $x $y
+      place_clock_gate $clone $x $y
       incr clones
     }
   }
