@@ -94,3 +94,24 @@ proc report_clock_arrivals { clock } {
     }
   }
 }
+
+# The register that the port budgets of a clock count from (the
+# constraints' at_mean_arrival), with its arrival against the mean at each
+# corner, on the wires that the timer holds now
+proc report_budget_reference { clock } {
+  set chosen [array names ::clock_arrival::chosen "$clock,*"]
+  if { [llength $chosen] == 0 } {
+    error "no budget reference register chosen for $clock"
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach key $chosen {
+    set pin $::clock_arrival::chosen($key)
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set line "Budget reference of $clock: [sta::get_full_name $pin]"
+    dict for { corner time } [dict get $rising $name] {
+      append line [format ", %s %.1f ps (mean %.1f)" $corner [sta::time_sta_ui $time] \
+        [sta::time_sta_ui [dict get $means $corner]]]
+    }
+    puts $line
+  }
+}

@@ -110,27 +110,28 @@ export PRE_CTS_TCL  = $(TOP_FLOW)/clock.tcl
 # drew about 5,300 buffers more and the global route overflowed over
 # partition 1 (runs tincal_rdu-route-9 and -10), so no gated net gets one.
 export TOP_GATE_TREE_SPAN ?= 1000
-# Three options for the top's clock, off by default, so that the flow is the
-# release's; run tincal_rdu-route-13 routed and signed off the top with all
-# three on (make ... TOP_GATE_CLONE_SPAN=25 TOP_INPUT_REGISTER_MARGIN=10
-# TOP_LEAF_SLEW_TARGET=60): clock slew and the electrical misses fell and
-# clock skew over both levels from 153.4 to 116.1 ps, but three gate copies
+# Three options for the top's clock, on by default since run
+# tincal_rdu-route-14 (make ... TOP_GATE_CLONE_SPAN=0
+# TOP_INPUT_REGISTER_MARGIN= TOP_LEAF_SLEW_TARGET= gives the release's
+# flow, tag v1.0). Run tincal_rdu-route-13 routed and signed off the top
+# with all three on: clock slew and the electrical misses fell and clock
+# skew over both levels from 153.4 to 116.1 ps, but three gate copies
 # placed on another copy's point were left unclocked by the tree builder,
-# which the placement of the copies now avoids (not yet routed), and the
-# detailed route ended with 2 violations at partition 0's edge.
+# which the placement of the copies now avoids, and the detailed route
+# ended with 2 violations at partition 0's edge.
 # - Gates whose flops spread over more than this many um are cloned, one
 #   copy for each group of nearby flops, and gates far from their flops
 #   move to them (clock.tcl; trial tincal_rdu-trial-2); 0: off.
-export TOP_GATE_CLONE_SPAN ?= 0
+export TOP_GATE_CLONE_SPAN ?= 25
 # - The ingress and result ports' input registers, clock gates left out,
 #   are delayed to the top's mean clock arrival less this many ps, so that
 #   flat timing, whose mean also counts the partitions' registers, keeps
 #   the input budgets (timing.tcl); empty: off.
-export TOP_INPUT_REGISTER_MARGIN ?=
+export TOP_INPUT_REGISTER_MARGIN ?= 10
 # - Registers of ungated leaf nets whose clock slew at the slow corner
 #   exceeds this many ps move to a nearby leaf net near the mean arrival,
 #   or get a buffer of their own (timing.tcl); empty: off.
-export TOP_LEAF_SLEW_TARGET ?=
+export TOP_LEAF_SLEW_TARGET ?= 60
 # Registers of the top earlier than the mean arrival less the first figure,
 # or later than the mean plus the second, in ps at the slow corner, are
 # brought towards the mean (timing.tcl), for the clock skew over both

@@ -72,13 +72,24 @@ if { ![file exists $spef_file] } {
   error "ECO: no parasitics in $spef_file"
 }
 
-# Constraints of the mode against the built tree, then the wires
+# Wires, then the constraints of the mode against the built tree, then the
+# wires again
+# The port budgets' reference register is chosen when the constraints are
+# read, on the wires known by then. Read before the wires, the choice fell
+# on a register 43 ps before the mean arrival at FF on route-13's wires,
+# and the ECO saw ingress hold misses of -31.1 ps that the sign-off, which
+# reads its wires first, did not. The wires are read again since the timer
+# keeps the load models that the reference's arrival query made.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef_file
 }
+report_budget_reference core_clk
 report_corner_slacks "of mode $mode before the ECO"
 
 # Twins
@@ -117,9 +128,121 @@ proc is_twin { a b } {
   }
   return [dict get $::twin_checked $key]
 }
+# A master's pin shapes placed as the instance is placed, in database
+# units: pin name -> list of {layer xl yl xh yh}
+proc placed_pin_shapes { inst master } {
+  set bbox [$inst getBBox]
+  set x0 [$bbox xMin]
+  set y0 [$bbox yMin]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  if { $orient ni { R0 MX MY R180 } } {
+    error "ECO: [$inst getName] has orientation $orient"
+  }
+  set placed {}
+  dict for { name boxes } [pin_shapes $master] {
+    set list {}
+    foreach box $boxes {
+      lassign $box layer xl yl xh yh
+      if { $orient in { MX R180 } } {
+        lassign [list [expr { $height - $yh }] [expr { $height - $yl }]] yl yh
+      }
+      if { $orient in { MY R180 } } {
+        lassign [list [expr { $width - $xh }] [expr { $width - $xl }]] xl xh
+      }
+      lappend list [list $layer [expr { $x0 + $xl }] [expr { $y0 + $yl }] \
+        [expr { $x0 + $xh }] [expr { $y0 + $yh }]]
+    }
+    dict set placed $name $list
+  }
+  return $placed
+}
+
+# Is a box on a layer over any of the given placed pin boxes? A via counts
+# by its middle, a wire by any overlap.
+proc on_pin { boxes layer xl yl xh yh is_via } {
+  foreach box $boxes {
+    lassign $box box_layer bxl byl bxh byh
+    if { $box_layer ne $layer } {
+      continue
+    }
+    if { $is_via } {
+      set x [expr { ($xl + $xh) / 2 }]
+      set y [expr { ($yl + $yh) / 2 }]
+      if { $x >= $bxl && $x <= $bxh && $y >= $byl && $y <= $byh } {
+        return 1
+      }
+    } elseif { $xl <= $bxh && $xh >= $bxl && $yl <= $byh && $yh >= $byl } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Does every routed wire and via that lands on a pin of the instance land
+# on the same-named pin of the other master too? The router may reach a
+# pin elsewhere than at its preferred access point: run tincal_rdu-route-13
+# reached input319's Y on the west end of BUFx2's bar, which HB2xp67's
+# shorter bar leaves open, and the swap left the net open.
+proc wires_fit { inst master } {
+  set now [placed_pin_shapes $inst [$inst getMaster]]
+  set then [placed_pin_shapes $inst $master]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if { ![dict exists $then $name] } {
+      return 0
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      return 0
+    }
+    set contacts 0
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while { [$itr getNextPath $path] } {
+      while { [$itr getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set is_via [$shape isVia]
+        if { $is_via } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if { [on_pin [dict get $now $name] $layer {*}$box $is_via] } {
+          incr contacts
+          if { ![on_pin [dict get $then $name] $layer {*}$box $is_via] } {
+            return 0
+          }
+        }
+      }
+    }
+    if { $contacts == 0 } {
+      puts "ECO: no wire of [$net getName] lands on [$inst getName]/$name"
+      return 0
+    }
+  }
+  return 1
+}
+
 # Does every routed access point of the instance lie on the same-named pin
-# of the other master? Then a swap keeps every wire connected.
+# of the other master, and every routed contact with its pins too? Then a
+# swap keeps every wire connected.
 proc access_points_fit { inst master } {
+  if { ![wires_fit $inst $master] } {
+    return 0
+  }
   set shapes [pin_shapes $master]
   foreach iterm [$inst getITerms] {
     if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in { POWER GROUND } } {

@@ -27,3 +27,29 @@ set_global_routing_layer_adjustment M6 0.0
 # partition in one band 20 um wide, where the global route overflowed by
 # 1,417 edges (run tincal_rdu-route-9).
 set ::env(SLEW_MARGIN) 40
+
+# Choose the port budgets' reference register again on the global route's
+# wires before the repair
+# The constraints that the step loads (4_cts.sdc) name the reference
+# register that the tree step chose on placement wires. On the routed wires
+# of run tincal_rdu-route-13 that register, behind a result FIFO's clock
+# gate, came 12 ps before the mean arrival at SS and 43 ps before it at FF,
+# where the sign-off, which chooses again on its own wires, had a register
+# within 3 ps of the mean at both corners. The step's hold repair then saw
+# the ingress capture registers 40 ps short at FF and put delay cells of up
+# to 206 ps at SS on their input paths, which left flat timing's setup at
+# -14.1 ps. The flow's own procedure is wrapped, since the step has no hook
+# between its estimate and its repair.
+source [file join [file dirname [info script]] .. lib report.tcl]
+if { [info commands orfs_repair_timing_helper] eq "" } {
+  rename repair_timing_helper orfs_repair_timing_helper
+}
+proc repair_timing_helper { args } {
+  set ::clock_tree_built 1
+  array unset ::clock_arrival::chosen
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_budget_reference core_clk
+  orfs_repair_timing_helper {*}$args
+}

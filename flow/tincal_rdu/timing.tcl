@@ -46,9 +46,16 @@ detailed_placement
 
 # Read the constraints again, so that the port budgets count from the
 # finished tree
+# The budgets' reference register is chosen when the constraints are read,
+# on the wires estimated by then: estimated first, so that the choice sees
+# the tree as it now stands, and again after, since the timer keeps the
+# load models that the reference's arrival query made.
+estimate_parasitics -placement
+array unset ::clock_arrival::chosen
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_budget_reference core_clk
 report_corner_slacks "after the clock tree"
 report_clock_arrivals core_clk
 report_partition_clocks $latency

@@ -93,7 +93,20 @@ top-cts: top-place
 	$(TOP_ORFS) cts
 
 top-route: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory top-drc-repair
 	$(TOP_ORFS) route
+
+# Repair of the detailed route's last violations, between the detailed
+# route and the filler cells (flow/tincal_rdu/drc_repair.sh)
+.PHONY: top-drc-repair top-drc-repair-session
+top-drc-repair:
+	bash flow/tincal_rdu/drc_repair.sh $(TOP_RESULTS) $(TOP_WORK)/reports/asap7/tincal_rdu/base \
+	  $(TOP_WORK)/logs/asap7/tincal_rdu/base
+
+top-drc-repair-session:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/drc_repair.tcl \
+	  RUN_LOG_NAME_STEM=$(DRC_REPAIR_LOG)
 
 top-finish: top-route
 	if [ ! $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/5_route.odb ]; then \
