@@ -508,3 +508,13 @@ folder under the run's name.
      - 0
      - 0 (deck)
      - 15 pass; clock slew 48.9 ps (passes), 24 slew pins; three gate copies unclocked, one open net; insertion 501.7 ps, skew 116.1 ps over both levels; flat -14.1 ps
+   * - tincal_rdu-route-14
+     - tincal_rdu
+     - e4f5a55
+     - top from the tree step, clock options on by default, budget reference chosen on each stage's wires
+     - +5.0 (ECO session)
+     - +5.0
+     - -7.8 (shift FF, ECO session)
+     - 0
+     - 0 (router)
+     - detailed route converged to 0 violations; trunk segments below M6 10 in the trunk pass; sign-off not yet read

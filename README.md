@@ -63,9 +63,26 @@ sign-off run tincal_rdu-signoff-11 ends SIGNOFF FAIL, because three clock
 gate copies placed on another copy's point were left without a clock by
 the tree builder (six registers unclocked, gate-level runs wrong), the
 detailed route ended with 2 violations at partition 0's edge and one open
-net, and flat timing still misses (-14.1 ps). The copies' placement is
-fixed in the flow (not yet routed); the options stay off by default, so
-`make signoff` runs the release's flow and the figures below stand.
+net, and flat timing still misses (-14.1 ps).
+
+Run tincal_rdu-route-14 (record `runs/tincal_rdu-route-14.rst`, commit
+e4f5a55) built the top again with the three options on, which is now the
+flow's default (`make ... TOP_GATE_CLONE_SPAN=0 TOP_INPUT_REGISTER_MARGIN=
+TOP_LEAF_SLEW_TARGET=` gives the release's flow). Three causes found on
+route-13's database are fixed in it: the copies' placement (each on a point
+no other clock sink holds); the port budgets' reference register, which
+the flow chose once on placement wires and kept, 43 ps before the mean
+arrival at FF on the routed wires, so that hold repair put up to 206 ps of
+delay cells on the ingress inputs (the tree step, the global route's
+repair and the ECO now choose it again on their own wires); and the ECO's
+delay-cell swaps, which are now checked against the routed contacts of
+each pin (the open net). Its global route ended without overflow, the
+detailed route converged to 0 violations (so the new repair step between
+routing and fillers did nothing), trunk segments below M6 read 10 in the
+trunk pass, and the ECO left func setup +5.0 ps at SS, func hold -3.6 ps
+and shift hold -7.8 ps at FF in the flow's session. Its sign-off run and
+the block's checks had not ended when these figures were written: the
+figures below stay the release's until they do.
 
 ## Targets and results
 
