@@ -517,4 +517,14 @@ folder under the run's name.
      - -7.8 (shift FF, ECO session)
      - 0
      - 0 (router)
-     - detailed route converged to 0 violations; trunk segments below M6 10 in the trunk pass; sign-off not yet read
+     - detailed route converged to 0 violations; trunk segments below M6 10 in the trunk pass
+   * - tincal_rdu-signoff-12
+     - tincal_rdu
+     - e4f5a55
+     - sign-off run on route-14, SIGNOFF FAIL
+     - pass
+     - pass
+     - -2.2 (shift FF); -0.3 (func FF)
+     - 1 (M2 corner spacing)
+     - 1 (M2.S.6)
+     - 24 pass; clocks pass in every item; equiv, rtl, gatesim, lvs, power, ir pass; 22 slew pins at SS

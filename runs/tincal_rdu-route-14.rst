@@ -68,5 +68,11 @@ shift hold at FF, flow's ECO session   -5.0 ps          -7.8 ps
 ECO swaps (func / shift)               68 / 24          167 / 15
 =====================================  ===============  ===============
 
-Not yet read: the sign-off run on this database, flat timing, clock
-insertion and skew, and the manufacturability checks.
+Sign-off run tincal_rdu-signoff-12 on this database: SIGNOFF FAIL, 24
+checks passed (clocks in every item, equiv, rtl, gatesim, lvs, power, ir);
+hold/func/FF -0.341 ps (read_op[0] to a header register's SI), hold/shift/FF
+-2.197 ps (scan_in[4] to u_partition_1/scan_in[0], 2 endpoints), one M2
+corner spacing (M2.S.6) at (214.88, 243.37) between a clock net with a
+non-default rule and a signal net, electrical open with 22 slew pins at SS
+(worst 0.3632 ns). Not run: flat timing, clock insertion and skew, the
+manufacturability checks.

@@ -80,9 +80,18 @@ each pin (the open net). Its global route ended without overflow, the
 detailed route converged to 0 violations (so the new repair step between
 routing and fillers did nothing), trunk segments below M6 read 10 in the
 trunk pass, and the ECO left func setup +5.0 ps at SS, func hold -3.6 ps
-and shift hold -7.8 ps at FF in the flow's session. Its sign-off run and
-the block's checks had not ended when these figures were written: the
-figures below stay the release's until they do.
+and shift hold -7.8 ps at FF in the flow's session. Its sign-off run
+tincal_rdu-signoff-12 ends SIGNOFF FAIL with 24 checks passed, among them
+structure, crossings, equiv, rtl, gatesim, lvs, power and ir, and with the
+clock check's every item passing (its pending row is removed, as the
+command asks); still failing there: func hold at FF -0.3 ps on one
+endpoint (`u_ingress/u_queue/read_op[0]` to a header register's SI), shift
+hold at FF -2.2 ps (`scan_in[4]` to partition 1's `scan_in[0]`, 2
+endpoints), one M2 corner-to-corner spacing at (214.88, 243.37) between a
+clock net with a non-default rule and a signal net (routing and drc), and
+electrical open with 22 slew pins at SS (3 at TT and FF, worst 0.363 ns).
+Flat timing, clock insertion and the manufacturability checks were not
+run on this database. The figures below stay the release's.
 
 ## Targets and results
 
