@@ -1,6 +1,8 @@
 tincal_rdu-route-14
 ===================
 
+Picture: runs/tincal_rdu-route-14.png (make top-image on 6_final.odb).
+
 Top built from the tree step to GDS at commit e4f5a55 with the three clock
 options on by default (gate cloning at 25 um, input registers at the top's
 mean less 10 ps, the long ungated leaf's registers moved), 8 threads, on
