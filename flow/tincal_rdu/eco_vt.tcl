@@ -14,14 +14,21 @@
 #   platform's via resistances, and writes that SPEF for the other two.
 # - func reads 5_route.odb and the SPEF, and swaps to SL: first the
 #   drivers of nets over the slew limit at the slow corner, then the data
-#   cells of every path under ECO_SETUP_MARGIN at the slow corner. After each round, a swap that sits on a fast-corner hold
-#   path under ECO_HOLD_FLOOR is taken back and barred. It writes
-#   6_0_eco_func.odb.
+#   cells of every path under ECO_SETUP_MARGIN at the slow corner. After
+#   each round, a swap that sits on a fast-corner hold path under
+#   ECO_HOLD_FLOOR is taken back and barred. Then it slows the data cells
+#   of the mode's fast-corner hold paths under ECO_HOLD_MARGIN, as the
+#   shift session does. It writes 6_0_eco_func.odb.
 # - shift reads 6_0_eco_func.odb and the same SPEF, and slows the data
 #   cells of every fast-corner hold path under ECO_HOLD_MARGIN by one
 #   flavour (SL to L to R, then a delay cell), keeping shift setup above
-#   ECO_SETUP_MARGIN. It writes 6_1_fill.odb for the flow's final report
-#   and GDS.
+#   ECO_SETUP_MARGIN. It writes 6_0_eco_shift.odb.
+# Each of the two then tries, in the timer alone, the changes that need a
+# new route: a larger driver for a net whose standard-cell loads stay over
+# ECO_SLEW_TARGET ps at the slow corner (func), and a delay cell for a hold
+# path still under the margin (both). It writes them to
+# 6_0_eco_MODE.resize for the routed step (eco_route.tcl), which makes them
+# and writes 6_1_fill.odb for the flow's final report and GDS.
 # The clock network changes only where ECO_CLOCK_SL names a clock buffer:
 # a path's cells are taken from its endpoint back to the launching
 # register, both included, and clock gates are never swapped.
@@ -42,7 +49,7 @@ if { $mode eq "extract" } {
 } elseif { $mode eq "shift" } {
   read_db [file join $results 6_0_eco_func.odb]
   set sdc_file constraints/tincal_rdu.shift.sdc
-  set out_file [file join $results 6_1_fill.odb]
+  set out_file [file join $results 6_0_eco_shift.odb]
 } else {
   error "ECO_MODE must be extract, func or shift, not $mode"
 }
@@ -286,6 +293,7 @@ proc swap_to { inst master_name why } {
   if { ![dict exists $::swapped $name] } {
     dict set ::swapped $name [[$inst getMaster] getName]
   }
+  dict set ::swap_reason $name $why
   $inst swapMaster $master
   dict incr ::swap_counts $why
   return 1
@@ -295,6 +303,20 @@ proc take_back { name } {
   $inst swapMaster [$::db findMaster [dict get $::swapped $name]]
   dict unset ::swapped $name
   dict set ::barred $name 1
+}
+
+# The database of a name that the timer gives
+# The database keeps the brackets of a flattened hierarchy's names escaped
+# (u_result.g_partition\[2\].u_round/...), the timer does not: a lookup of
+# the timer's name alone found no cell inside such a hierarchy, so until
+# run tincal_rdu-route-14 the rounding units, the queue's header groups and
+# their row drivers were never swapped.
+proc find_inst { name } {
+  set inst [$::block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
 }
 
 # Cells of a path that may change: from the endpoint back to the
@@ -318,7 +340,7 @@ proc path_insts { path } {
   }
   set insts {}
   foreach name [lsort -unique $names] {
-    set inst [$::block findInst $name]
+    set inst [find_inst $name]
     if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
       continue
     }
@@ -392,12 +414,16 @@ proc slow_down { inst why } {
 }
 
 # Take back every swap of this session on a path of the given side and
-# corner under the given slack
-proc guard { side scene floor } {
+# corner under the given slack; with a reason, only the swaps made for it
+proc guard { side scene floor { reason "" } } {
   set back 0
   foreach inst [insts_on_paths -path_delay $side -scenes $scene -group_path_count 2000 \
                   -endpoint_path_count 2 -slack_max $floor] {
-    if { [dict exists $::swapped [$inst getName]] } {
+    set name [$inst getName]
+    if { $reason ne "" && [dict exists $::swap_reason $name] && [dict get $::swap_reason $name] ne $reason } {
+      continue
+    }
+    if { [dict exists $::swapped $name] } {
       take_back [$inst getName]
       incr back
     }
@@ -405,8 +431,11 @@ proc guard { side scene floor } {
   return $back
 }
 
-# Drivers of the load pins over the slew limit at a corner
-proc slew_drivers { scene } {
+# Drivers of the load pins over the slew limit at a corner; with
+# cells_only, of the loads on standard cells alone (a macro's or a
+# partition's pins keep their own Liberty limit, which a tighter limit
+# set on the design would override)
+proc slew_drivers { scene { cells_only 0 } } {
   set report [file join $::env(OBJECTS_DIR) eco_slew_$scene.rpt]
   report_check_types -max_slew -violators -scenes $scene > $report
   set channel [open $report]
@@ -418,8 +447,11 @@ proc slew_drivers { scene } {
       continue
     }
     set slash [string last / $pin]
-    set inst [$::block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    set inst [find_inst [string range $pin 0 [expr { $slash - 1 }]]]
     if { $inst eq "NULL" } {
+      error "ECO: no cell for the pin $pin over the slew limit"
+    }
+    if { $cells_only && [[$inst getMaster] isBlock] } {
       continue
     }
     set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
@@ -447,6 +479,173 @@ proc slew_drivers { scene } {
   }
   puts "ECO: drivers of nets over the slew limit at $scene: $masters"
   return $drivers
+}
+
+# Hold rounds at the fast corner: slow the data cells of every path under
+# ECO_HOLD_MARGIN by one flavour, and take a hold swap back where it puts a
+# slow-corner setup path under ECO_SETUP_MARGIN
+proc hold_rounds { } {
+  for { set round 1 } { $round <= $::max_rounds } { incr round } {
+    set count 0
+    foreach inst [insts_on_paths -path_delay min -scenes fast -group_path_count 2000 \
+                    -endpoint_path_count 2 -slack_max $::hold_margin] {
+      incr count [slow_down $inst hold]
+    }
+    set back [guard max slow $::setup_margin hold]
+    puts [format "ECO hold round %d: %d cells slowed for hold, %d taken back for setup, hold WNS %.1f ps at fast" \
+      $round $count $back [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+    if { $count == $back } {
+      break
+    }
+  }
+}
+
+# Changes that need a new route: what the twin swaps leave, one change a
+# line in 6_0_eco_MODE.resize (instance, master now, master wanted,
+# reason, figure), for the routed step (flow/tincal_rdu/eco_route.tcl).
+# Each is tried in the timer on this session's wires and taken back here,
+# so that the database written keeps its wires as routed.
+set ::requests {}
+set ::requested {}
+proc scene_wns { scene side } {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+proc sta_name { inst } {
+  return [$inst getName]
+}
+# Worst slew at the standard-cell load pins of an instance's output net
+proc load_slew { inst scene } {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins "[sta_name $inst]/[[$iterm getMTerm] getName]"]]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+# Larger buffers or inverters of the same kind at SL, smallest first
+proc stronger_masters { master } {
+  if { ![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind strength] } {
+    return {}
+  }
+  set found {}
+  foreach lib [$::db getLibs] {
+    foreach candidate [$lib getMasters] {
+      if { [regexp "^${kind}x(\\d+)f?_ASAP7_75t_SL\$" [$candidate getName] -> size] && $size > $strength } {
+        lappend found [list [$candidate getWidth] $size [$candidate getName]]
+      }
+    }
+  }
+  return [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $found]] { lindex $item 2 }]
+}
+proc request { inst master_name reason figure } {
+  set name [$inst getName]
+  lappend ::requests [list $name [[$inst getMaster] getName] $master_name $reason $figure]
+  dict set ::requested $name 1
+}
+# Drivers of nets whose loads see more than ECO_SLEW_TARGET at SS: the
+# smallest larger SL buffer or inverter that brings the loads under it,
+# without a fast-corner hold path under ECO_HOLD_FLOOR or a slow setup
+# path under the session's worst; else the one with the lowest slew, if
+# that is under ECO_SLEW_LIMIT; else none
+proc request_slew_upsizes { target } {
+  # The libraries' limit (320 ps) binds again once the design's own is
+  # raised over it
+  set_max_transition $target [current_design]
+  set drivers [slew_drivers slow 1]
+  set_max_transition 1000 [current_design]
+  set setup_floor [expr { min($::setup_margin, [scene_wns slow max]) }]
+  set hold_floor [expr { min($::hold_floor, [scene_wns fast min]) }]
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    set before [load_slew $inst slow]
+    set best ""
+    set best_slew $before
+    foreach candidate [stronger_masters $master] {
+      $inst swapMaster [$::db findMaster $candidate]
+      set slew [load_slew $inst slow]
+      set ok [expr { [scene_wns slow max] >= $setup_floor && [scene_wns fast min] >= $hold_floor }]
+      if { $ok && $slew < $best_slew - 2.0 } {
+        set best $candidate
+        set best_slew $slew
+      }
+      if { $ok && $slew <= $target } {
+        break
+      }
+    }
+    $inst swapMaster $master
+    if { $best eq "" || $best_slew > $::env(ECO_SLEW_LIMIT) } {
+      puts [format "ECO: no larger driver brings the loads of %s (%s, %.1f ps) under %s ps" \
+        [$inst getName] [$master getName] $before $::env(ECO_SLEW_LIMIT)]
+      continue
+    }
+    request $inst $best slew [format "%.1f>%.1f" $before $best_slew]
+    puts [format "ECO: %s %s to %s for slew, %.1f ps to %.1f ps at its loads" \
+      [$inst getName] [$master getName] $best $before $best_slew]
+  }
+}
+# Fast-corner hold paths still under ECO_HOLD_MARGIN: a buffer on the path,
+# from the endpoint back, replaced by the smallest delay cell that brings
+# the endpoint over the margin, without a slow setup path under the
+# session's worst or ECO_SETUP_MARGIN
+set ::delay_cells { HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R }
+proc request_hold_cells { } {
+  set setup_floor [expr { min($::setup_margin, [scene_wns slow max]) }]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $::hold_margin] {
+    set names {}
+    foreach inst [path_insts [$path_end path]] {
+      lappend names [$inst getName]
+    }
+    lappend ends [list [get_full_name [[$path_end path] pin]] $names]
+  }
+  foreach end $ends {
+    lassign $end pin_name names
+    set pin [get_pins $pin_name]
+    set before [get_property $pin slack_min]
+    set done 0
+    foreach name [lreverse $names] {
+      set inst [$::block findInst $name]
+      set master [$inst getMaster]
+      if { [dict exists $::requested $name] || ![regexp {^(BUF|HB)} [$master getName]] } {
+        continue
+      }
+      foreach candidate $::delay_cells {
+        set cell [$::db findMaster $candidate]
+        if { $cell eq "NULL" || $candidate eq [$master getName] } {
+          continue
+        }
+        $inst swapMaster $cell
+        set slack [get_property $pin slack_min]
+        set ok [expr { $slack >= $::hold_margin && [scene_wns slow max] >= $setup_floor }]
+        $inst swapMaster $master
+        if { $ok } {
+          request $inst $candidate hold [format "%.1f>%.1f" $before $slack]
+          puts [format "ECO: %s %s to %s for hold at %s, %.1f ps to %.1f ps" \
+            $name [$master getName] $candidate $pin_name $before $slack]
+          set done 1
+          break
+        }
+      }
+      if { $done } {
+        break
+      }
+    }
+    if { !$done } {
+      puts [format "ECO: no delay cell brings %s over the hold margin (%.1f ps)" $pin_name $before]
+    }
+  }
 }
 
 set ::swap_counts {}
@@ -493,21 +692,22 @@ if { $mode eq "func" } {
       break
     }
   }
+  # Hold of the functional mode too: run tincal_rdu-signoff-12 read a
+  # -0.3 ps hold miss at FF in this mode (a scan hop of the queue), which
+  # the shift session's rounds, timed in the shift mode, left alone.
+  hold_rounds
+  request_slew_upsizes $::env(ECO_SLEW_TARGET)
+  request_hold_cells
 } else {
-  for { set round 1 } { $round <= $max_rounds } { incr round } {
-    set count 0
-    foreach inst [insts_on_paths -path_delay min -scenes fast -group_path_count 2000 \
-                    -endpoint_path_count 2 -slack_max $hold_margin] {
-      incr count [slow_down $inst hold]
-    }
-    set back [guard max slow $setup_margin]
-    puts [format "ECO round %d: %d cells slowed for hold, %d taken back for setup, hold WNS %.1f ps at fast" \
-      $round $count $back [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
-    if { $count == $back } {
-      break
-    }
-  }
+  hold_rounds
+  request_hold_cells
 }
+set channel [open [file join $::env(REPORTS_DIR) 6_0_eco_$mode.resize] w]
+foreach item $::requests {
+  puts $channel $item
+}
+close $channel
+puts "ECO: [llength $::requests] changes for the routed step written to 6_0_eco_$mode.resize"
 
 report_corner_slacks "of mode $mode after the ECO"
 report_checks -path_delay max -group_path_count 5 -format end -scenes slow
@@ -521,7 +721,4 @@ dict for {name master} $::swapped {
 close $changes
 
 write_db $out_file
-if { $mode eq "shift" } {
-  file copy -force [file join $results 5_route.sdc] [file join $results 6_1_fill.sdc]
-}
 puts "ECO written to $out_file"

@@ -147,9 +147,11 @@ top-grt-pdn-trial:
 
 # Timing ECO on the routed top (flow/tincal_rdu/eco_vt.tcl): threshold
 # swaps, which change no cell's place and no wire: an extraction, then one
-# session a mode, from 5_route.odb to 6_1_fill.odb; the flow's final report and GDS then
-# follow from it. It starts from the routed database each time, so it can
-# be repeated. Part of top-finish and so of make signoff.
+# session a mode, from 5_route.odb to 6_0_eco_shift.odb; then the routed
+# step (flow/tincal_rdu/eco_route.tcl) writes 6_1_fill.odb, from which the
+# flow's final report and GDS follow. It starts from the routed database
+# each time, so it can be repeated. Part of top-finish and so of make
+# signoff.
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_FLOOR   ?= 2
 TOP_ECO_HOLD_MARGIN  ?= 3
@@ -159,17 +161,40 @@ TOP_ECO_ROUNDS       ?= 8
 # tincal_rdu-signoff-8, on route-11): its root buffer goes to SL, which
 # brings all of them earlier.
 TOP_ECO_CLOCK_SL     ?= clkbuf_0_u_result.clk_output
+# What the swaps cannot fix, the last session (flow/tincal_rdu/eco_route.tcl)
+# changes with a new route of the nets concerned: drivers of nets whose
+# loads stay over TOP_ECO_SLEW_TARGET ps at SS (the libraries' limit is 320
+# ps; run tincal_rdu-signoff-12 read 22 pins over it at SS, on nets of up to
+# 146 um on M3 and M5 in the channels), delay cells on hold paths under
+# the margin where no twin fits (scan_in[4] to partition 1 at FF in the
+# shift mode, -2.2 ps in that run), and the nets of TOP_ECO_REROUTE_NETS.
+TOP_ECO_SLEW_TARGET  ?= 310
+TOP_ECO_SLEW_LIMIT   ?= 320
+TOP_ECO_ROUTE_WINDOW ?= 0.5
+# Run tincal_rdu-signoff-12 read one M2 corner spacing (rule M2.S.6 of the
+# kit's deck, and the router's own checker run afresh) between this net and
+# a clock net of the rounding unit's capture tree, at (214.88, 243.37) um,
+# where the detailed router's last report of route-14 gave none. The
+# signal net is routed again; the clock net keeps its wires.
+TOP_ECO_REROUTE_NETS ?= u_result.g_partition[3].u_round/_0455_
 TOP_ECO_VARS = RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_vt.tcl \
   ECO_SPEF=$(TOP_WORK)/objects/asap7/tincal_rdu/base/6_0_eco.spef \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-  ECO_CLOCK_SL='$(TOP_ECO_CLOCK_SL)'
-.PHONY: top-eco top-eco-stage
+  ECO_CLOCK_SL='$(TOP_ECO_CLOCK_SL)' ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \
+  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT)
+.PHONY: top-eco top-eco-stage top-eco-route
 top-eco-stage:
 	test -f $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=extract RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco_func
 	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=shift RUN_LOG_NAME_STEM=6_0_eco_shift
+	$(MAKE) --no-print-directory top-eco-route
+
+top-eco-route:
+	test -f $(TOP_RESULTS)/6_0_eco_shift.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ECO_ROUTE_WINDOW=$(TOP_ECO_ROUTE_WINDOW) ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)'
 
 top-eco: top-eco-stage
 	$(TOP_ORFS) do-6_report do-gds
