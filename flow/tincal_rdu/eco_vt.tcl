@@ -483,7 +483,9 @@ proc slew_drivers { scene { cells_only 0 } } {
 
 # Hold rounds at the fast corner: slow the data cells of every path under
 # ECO_HOLD_MARGIN by one flavour, and take a hold swap back where it puts a
-# slow-corner setup path under ECO_SETUP_MARGIN
+# slow-corner setup path under the floor: ECO_FLAT_GUARD in the func
+# session, ECO_SETUP_MARGIN in the shift session, whose functional paths
+# the func session guards (below)
 proc hold_rounds { } {
   for { set round 1 } { $round <= $::max_rounds } { incr round } {
     set count 0
@@ -491,7 +493,7 @@ proc hold_rounds { } {
                     -endpoint_path_count 2 -slack_max $::hold_margin] {
       incr count [slow_down $inst hold]
     }
-    set back [guard max slow $::setup_margin hold]
+    set back [guard max slow $::hold_setup_floor hold]
     puts [format "ECO hold round %d: %d cells slowed for hold, %d taken back for setup, hold WNS %.1f ps at fast" \
       $round $count $back [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
     if { $count == $back } {
@@ -599,6 +601,20 @@ proc request_slew_upsizes { target } {
 # the endpoint over the margin, without a slow setup path under the
 # session's worst or ECO_SETUP_MARGIN
 set ::delay_cells { HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R }
+# Worst slow-corner setup slack of the paths through an instance's output
+proc through_slack { inst } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes slow \
+                        -through [get_pins "[sta_name $inst]/[[$iterm getMTerm] getName]"]] {
+      set worst [expr { min($worst, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+  }
+  return $worst
+}
 proc request_hold_cells { } {
   set setup_floor [expr { min($::setup_margin, [scene_wns slow max]) }]
   set ends {}
@@ -618,7 +634,8 @@ proc request_hold_cells { } {
     foreach name [lreverse $names] {
       set inst [$::block findInst $name]
       set master [$inst getMaster]
-      if { [dict exists $::requested $name] || ![regexp {^(BUF|HB)} [$master getName]] } {
+      if { [dict exists $::requested $name] || [dict exists $::barred $name]
+           || ![regexp {^(BUF|HB)} [$master getName]] } {
         continue
       }
       foreach candidate $::delay_cells {
@@ -628,7 +645,8 @@ proc request_hold_cells { } {
         }
         $inst swapMaster $cell
         set slack [get_property $pin slack_min]
-        set ok [expr { $slack >= $::hold_margin && [scene_wns slow max] >= $setup_floor }]
+        set ok [expr { $slack >= $::hold_margin && [scene_wns slow max] >= $setup_floor
+                       && [through_slack $inst] >= $::hold_setup_floor }]
         $inst swapMaster $master
         if { $ok } {
           request $inst $candidate hold [format "%.1f>%.1f" $before $slack]
@@ -695,10 +713,40 @@ if { $mode eq "func" } {
   # Hold of the functional mode too: run tincal_rdu-signoff-12 read a
   # -0.3 ps hold miss at FF in this mode (a scan hop of the queue), which
   # the shift session's rounds, timed in the shift mode, left alone.
+  set ::hold_setup_floor $::env(ECO_FLAT_GUARD)
   hold_rounds
   request_slew_upsizes $::env(ECO_SLEW_TARGET)
   request_hold_cells
+  # Cells of the functional paths under ECO_FLAT_GUARD at the slow corner,
+  # one a line in 6_0_eco_func.guard, which the shift session leaves alone
+  # The shift session times the shift mode alone. In run
+  # tincal_rdu-signoff-13 it had made input291, on the input path of
+  # ing_data[98], a delay cell for a shift hold path, and the functional
+  # setup of that path then missed by 6.9 ps at SS (and by 18.6 ps in flat
+  # timing).
+  set channel [open [file join $::env(REPORTS_DIR) 6_0_eco_func.guard] w]
+  set guarded 0
+  foreach inst [insts_on_paths -path_delay max -scenes slow -group_path_count 20000 \
+                  -endpoint_path_count 1 -slack_max $::env(ECO_FLAT_GUARD)] {
+    puts $channel [list [$inst getName]]
+    incr guarded
+  }
+  close $channel
+  puts "ECO: $guarded cells on functional setup paths under $::env(ECO_FLAT_GUARD) ps written to 6_0_eco_func.guard"
 } else {
+  set ::hold_setup_floor $::setup_margin
+  set file [file join $::env(REPORTS_DIR) 6_0_eco_func.guard]
+  if { ![file exists $file] } {
+    error "ECO: no $file from the func session"
+  }
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if { $line ne "" } {
+      dict set ::barred [lindex $line 0] 1
+    }
+  }
+  close $channel
+  puts "ECO: [dict size $::barred] cells of functional setup paths barred"
   hold_rounds
   request_hold_cells
 }

@@ -168,6 +168,13 @@ TOP_ECO_CLOCK_SL     ?= clkbuf_0_u_result.clk_output
 # 146 um on M3 and M5 in the channels), delay cells on hold paths under
 # the margin where no twin fits (scan_in[4] to partition 1 at FF in the
 # shift mode, -2.2 ps in that run), and the nets of TOP_ECO_REROUTE_NETS.
+# Functional setup floor of the hold swaps, and of the cells that the shift
+# session leaves alone: flat timing counts the input budgets from a later
+# reference register than the top's sign-off does (458.1 ps against 413.4
+# ps at SS on route-14 with its ECO, run tincal_rdu-signoff-13 and make
+# flat-timing on that database), so a path of the top that keeps 50 ps of
+# setup keeps about 5 ps in flat timing.
+TOP_ECO_FLAT_GUARD   ?= 50
 TOP_ECO_SLEW_TARGET  ?= 310
 TOP_ECO_SLEW_LIMIT   ?= 320
 TOP_ECO_ROUTE_WINDOW ?= 0.5
@@ -182,7 +189,7 @@ TOP_ECO_VARS = RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_vt.tcl \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
   ECO_CLOCK_SL='$(TOP_ECO_CLOCK_SL)' ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \
-  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT)
+  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_FLAT_GUARD=$(TOP_ECO_FLAT_GUARD)
 .PHONY: top-eco top-eco-stage top-eco-route
 top-eco-stage:
 	test -f $(TOP_RESULTS)/5_route.odb
