@@ -528,3 +528,23 @@ folder under the run's name.
      - 1 (M2 corner spacing)
      - 1 (M2.S.6)
      - 24 pass; clocks pass in every item; equiv, rtl, gatesim, lvs, power, ir pass; 22 slew pins at SS
+   * - tincal_rdu-eco-3
+     - tincal_rdu
+     - bf7a469
+     - ECO stage on route-14's routed database with the new routed step (larger drivers, a delay cell, the corner-spacing net routed again)
+     - +5.0 (ECO session)
+     - +5.0
+     - -1.3 (func FF, ECO session)
+     - 0
+     - 0 (router)
+     - 44 cells changed with a new route of 1036 nets, detailed route 0 violations; flat func SS -18.6 ps, clock skew 113.7 ps, trunk segments below M6 11
+   * - tincal_rdu-signoff-13
+     - tincal_rdu
+     - bf7a469
+     - sign-off run on eco-3, SIGNOFF FAIL
+     - -6.9
+     - -6.9
+     - pass
+     - 0
+     - 0 (deck)
+     - 25 pass; routing and drc pass (their pending rows removed); setup miss from a shift hold swap on ing_data[98]; 2 slew pins at SS

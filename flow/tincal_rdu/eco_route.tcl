@@ -17,8 +17,9 @@
 # guide within ECO_ROUTE_WINDOW um of a changed cell, and of the named nets
 # are taken off; the detailed router then keeps every other wire and routes
 # those, under the reserved-track blockages (detail.tcl). Fillers go back
-# in, and the result is 6_1_fill.odb, for the flow's final report and GDS.
-# With nothing to change, 6_0_eco_shift.odb is written as 6_1_fill.odb.
+# in, and the result is 6_0_eco_route.odb, which the guard session
+# (eco_vt.tcl) reads. With nothing to change, 6_0_eco_shift.odb is written
+# as 6_0_eco_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_shift.odb 5_route.sdc
 source [file join [file dirname [info script]] setup.tcl]
@@ -27,7 +28,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set window [expr { round($::env(ECO_ROUTE_WINDOW) * $dbu) }]
-set out_file [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+set out_file [file join $::env(RESULTS_DIR) 6_0_eco_route.odb]
 
 # Changes, the shift session's after the func session's; a cell named by
 # both keeps the func session's change, which is printed
@@ -61,8 +62,7 @@ if { [info exists ::env(ECO_REROUTE_NETS)] } {
 puts "ECO route: [dict size $changes] cells to change, [llength $named] nets named"
 if { [dict size $changes] == 0 && [llength $named] == 0 } {
   orfs_write_db $out_file
-  file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
-  puts "ECO route: nothing to change, 6_0_eco_shift.odb written as 6_1_fill.odb"
+  puts "ECO route: nothing to change, 6_0_eco_shift.odb written as 6_0_eco_route.odb"
   exit
 }
 
@@ -208,5 +208,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $out_file
-file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
 puts "ECO route: written to $out_file"

@@ -28,7 +28,12 @@
 # ECO_SLEW_TARGET ps at the slow corner (func), and a delay cell for a hold
 # path still under the margin (both). It writes them to
 # 6_0_eco_MODE.resize for the routed step (eco_route.tcl), which makes them
-# and writes 6_1_fill.odb for the flow's final report and GDS.
+# and writes 6_0_eco_route.odb.
+# - guard reads 6_0_eco_route.odb and its own extraction (an extract
+#   session on that database), times the func mode, and takes back every
+#   swap of the shift session on a slow-corner path under ECO_FLAT_GUARD,
+#   where the cell's routed pins fit its former master. It writes
+#   6_1_fill.odb for the flow's final report and GDS.
 # The clock network changes only where ECO_CLOCK_SL names a clock buffer:
 # a path's cells are taken from its endpoint back to the launching
 # register, both included, and clock gates are never swapped.
@@ -41,7 +46,7 @@ set mode $::env(ECO_MODE)
 set results $::env(RESULTS_DIR)
 set spef_file $::env(ECO_SPEF)
 if { $mode eq "extract" } {
-  read_db [file join $results 5_route.odb]
+  read_db [file join $results $::env(ECO_EXTRACT_ODB)]
 } elseif { $mode eq "func" } {
   read_db [file join $results 5_route.odb]
   set sdc_file constraints/tincal_rdu.func.sdc
@@ -50,8 +55,12 @@ if { $mode eq "extract" } {
   read_db [file join $results 6_0_eco_func.odb]
   set sdc_file constraints/tincal_rdu.shift.sdc
   set out_file [file join $results 6_0_eco_shift.odb]
+} elseif { $mode eq "guard" } {
+  read_db [file join $results 6_0_eco_route.odb]
+  set sdc_file constraints/tincal_rdu.func.sdc
+  set out_file [file join $results 6_1_fill.odb]
 } else {
-  error "ECO_MODE must be extract, func or shift, not $mode"
+  error "ECO_MODE must be extract, func, shift or guard, not $mode"
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -667,7 +676,62 @@ proc request_hold_cells { } {
 }
 
 set ::swap_counts {}
-if { $mode eq "func" } {
+if { $mode eq "guard" } {
+  # The shift session's swaps taken back where a functional path through
+  # them is under ECO_FLAT_GUARD at the slow corner
+  # The shift session times the shift mode alone, and a cell that is not on
+  # a critical functional path before its swap can be after it: in run
+  # tincal_rdu-signoff-13, input291 on the input path of ing_data[98]
+  # became a delay cell for a shift hold path, and the functional setup of
+  # that path missed by 6.9 ps at SS (18.6 ps in flat timing). The session
+  # reads the routed step's database on its own extracted wires.
+  set file [file join $::env(REPORTS_DIR) 6_0_eco_shift.swaps]
+  if { ![file exists $file] } {
+    error "ECO: no $file from the shift session"
+  }
+  set shift_swaps {}
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if { $line eq "" } {
+      continue
+    }
+    if { [llength $line] != 3 } {
+      error "ECO: unparsed line in $file: $line"
+    }
+    lassign $line name from to
+    dict set shift_swaps $name $from
+  }
+  close $channel
+  set reverted 0
+  set refused 0
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set count 0
+    foreach inst [insts_on_paths -path_delay max -scenes slow -group_path_count 5000 \
+                    -endpoint_path_count 2 -slack_max $::env(ECO_FLAT_GUARD)] {
+      set name [$inst getName]
+      if { ![dict exists $shift_swaps $name] } {
+        continue
+      }
+      set master [$db findMaster [dict get $shift_swaps $name]]
+      dict unset shift_swaps $name
+      if { [$master getWidth] != [[$inst getMaster] getWidth] || ![access_points_fit $inst $master] } {
+        puts "ECO: [$inst getName] cannot go back to [$master getName]: its routed pins do not fit"
+        incr refused
+        continue
+      }
+      puts "ECO: [$inst getName] back from [[$inst getMaster] getName] to [$master getName]"
+      swap_to $inst [$master getName] guard
+      incr count
+    }
+    incr reverted $count
+    puts [format "ECO guard round %d: %d shift swaps taken back, WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+      $round $count [scene_wns slow max] [scene_wns fast min]]
+    if { $count == 0 } {
+      break
+    }
+  }
+  puts "ECO: $reverted shift swaps taken back, $refused could not be"
+} elseif { $mode eq "func" } {
   # Clock buffers named in ECO_CLOCK_SL go to their SL twin, to move the
   # registers below them earlier; the setup rounds below then time the
   # paths into and out of those registers anew.
@@ -750,12 +814,14 @@ if { $mode eq "func" } {
   hold_rounds
   request_hold_cells
 }
-set channel [open [file join $::env(REPORTS_DIR) 6_0_eco_$mode.resize] w]
-foreach item $::requests {
-  puts $channel $item
+if { $mode ne "guard" } {
+  set channel [open [file join $::env(REPORTS_DIR) 6_0_eco_$mode.resize] w]
+  foreach item $::requests {
+    puts $channel $item
+  }
+  close $channel
+  puts "ECO: [llength $::requests] changes for the routed step written to 6_0_eco_$mode.resize"
 }
-close $channel
-puts "ECO: [llength $::requests] changes for the routed step written to 6_0_eco_$mode.resize"
 
 report_corner_slacks "of mode $mode after the ECO"
 report_checks -path_delay max -group_path_count 5 -format end -scenes slow
@@ -769,4 +835,7 @@ dict for {name master} $::swapped {
 close $changes
 
 write_db $out_file
+if { $mode eq "guard" } {
+  file copy -force [file join $results 5_route.sdc] [file join $results 6_1_fill.sdc]
+}
 puts "ECO written to $out_file"

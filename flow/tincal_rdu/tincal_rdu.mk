@@ -148,8 +148,10 @@ top-grt-pdn-trial:
 # Timing ECO on the routed top (flow/tincal_rdu/eco_vt.tcl): threshold
 # swaps, which change no cell's place and no wire: an extraction, then one
 # session a mode, from 5_route.odb to 6_0_eco_shift.odb; then the routed
-# step (flow/tincal_rdu/eco_route.tcl) writes 6_1_fill.odb, from which the
-# flow's final report and GDS follow. It starts from the routed database
+# step (flow/tincal_rdu/eco_route.tcl) writes 6_0_eco_route.odb, and the
+# guard session, in the func mode on that database's extracted wires, takes
+# back the shift swaps that cost functional setup and writes 6_1_fill.odb,
+# from which the flow's final report and GDS follow. It starts from the routed database
 # each time, so it can be repeated. Part of top-finish and so of make
 # signoff.
 TOP_ECO_SETUP_MARGIN ?= 5
@@ -193,15 +195,25 @@ TOP_ECO_VARS = RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_vt.tcl \
 .PHONY: top-eco top-eco-stage top-eco-route
 top-eco-stage:
 	test -f $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=extract RUN_LOG_NAME_STEM=6_0_eco_extract
+	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=extract ECO_EXTRACT_ODB=5_route.odb RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=func RUN_LOG_NAME_STEM=6_0_eco_func
 	$(TOP_ORFS) run $(TOP_ECO_VARS) ECO_MODE=shift RUN_LOG_NAME_STEM=6_0_eco_shift
-	$(MAKE) --no-print-directory top-eco-route
+	$(MAKE) --no-print-directory top-eco-route top-eco-guard
 
 top-eco-route:
 	test -f $(TOP_RESULTS)/6_0_eco_shift.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  ECO_ROUTE_WINDOW=$(TOP_ECO_ROUTE_WINDOW) ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)'
+
+# The shift session's swaps that put a functional path under the guard are
+# taken back, on the routed step's own extracted wires
+TOP_ECO_GUARD_VARS = $(TOP_ECO_VARS) ECO_SPEF=$(TOP_WORK)/objects/asap7/tincal_rdu/base/6_0_eco_guard.spef
+.PHONY: top-eco-guard
+top-eco-guard:
+	test -f $(TOP_RESULTS)/6_0_eco_route.odb
+	$(TOP_ORFS) run $(TOP_ECO_GUARD_VARS) ECO_MODE=extract ECO_EXTRACT_ODB=6_0_eco_route.odb \
+	  RUN_LOG_NAME_STEM=6_0_eco_guard_extract
+	$(TOP_ORFS) run $(TOP_ECO_GUARD_VARS) ECO_MODE=guard RUN_LOG_NAME_STEM=6_0_eco_guard
 
 top-eco: top-eco-stage
 	$(TOP_ORFS) do-6_report do-gds
