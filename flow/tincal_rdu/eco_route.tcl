@@ -59,8 +59,9 @@ set named {}
 if { [info exists ::env(ECO_REROUTE_NETS)] } {
   set named $::env(ECO_REROUTE_NETS)
 }
-puts "ECO route: [dict size $changes] cells to change, [llength $named] nets named"
-if { [dict size $changes] == 0 && [llength $named] == 0 } {
+set m7_count [expr { [info exists ::env(ECO_M7_NETS)] ? [llength $::env(ECO_M7_NETS)] : 0 }]
+puts "ECO route: [dict size $changes] cells to change, [llength $named] nets named, $m7_count to M7"
+if { [dict size $changes] == 0 && [llength $named] == 0 && $m7_count == 0 } {
   orfs_write_db $out_file
   puts "ECO route: nothing to change, 6_0_eco_shift.odb written as 6_0_eco_route.odb"
   exit
@@ -175,6 +176,97 @@ foreach net [$block getNets] {
     incr near
   }
 }
+# Two-pin nets named in ECO_M7_NETS get new guides before they are routed
+# again: up from the driver's pin to M6, along M6 in the driver's row to the
+# load's column, up to M7 and along it over the partition, and down to the
+# load's pin; the M6 run must stay clear of the partitions. The global
+# route put such nets on M3 and M2 through the channel between the
+# partitions, where their wires' resistance sets a slew no driver can cure.
+set m7_nets {}
+if { [info exists ::env(ECO_M7_NETS)] } {
+  set m7_nets $::env(ECO_M7_NETS)
+}
+proc gcell_box { x y } {
+  set step 570
+  set grid [[ord::get_db_block] getGCellGrid]
+  if { $grid ne "NULL" } {
+    set xs [$grid getGridX]
+    if { [llength $xs] > 1 } {
+      set step [expr { [lindex $xs 1] - [lindex $xs 0] }]
+    }
+  }
+  set x0 [expr { ($x / $step) * $step }]
+  set y0 [expr { ($y / $step) * $step }]
+  return [list $x0 $y0 [expr { $x0 + $step }] [expr { $y0 + $step }]]
+}
+proc add_guide { net layer via box { term 0 } } {
+  set tech [ord::get_db_tech]
+  lassign $box xl yl xh yh
+  set rect [odb::Rect]
+  $rect init $xl $yl $xh $yh
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0]
+  if { $term } {
+    $guide setIsConnectedToTerm 1
+  }
+}
+foreach name $m7_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $net eq "NULL" } {
+    error "ECO route: no net $name for M7"
+  }
+  set driver ""
+  set load ""
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getSigType] in { POWER GROUND } } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      set load $iterm
+    }
+  }
+  if { $driver eq "" || $load eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
+    error "ECO route: $name is not a net from one cell to one cell"
+  }
+  set db_box [$driver getBBox]
+  set lb_box [$load getBBox]
+  set dbox [gcell_box [expr { ([$db_box xMin] + [$db_box xMax]) / 2 }] [expr { ([$db_box yMin] + [$db_box yMax]) / 2 }]]
+  set lbox [gcell_box [expr { ([$lb_box xMin] + [$lb_box xMax]) / 2 }] [expr { ([$lb_box yMin] + [$lb_box yMax]) / 2 }]]
+  lassign $dbox dxl dyl dxh dyh
+  lassign $lbox lxl lyl lxh lyh
+  # the corner: the load's column in the driver's row
+  set cbox [list $lxl $dyl $lxh $dyh]
+  set run6 [list [expr { min($dxl, $lxl) }] $dyl [expr { max($dxh, $lxh) }] $dyh]
+  set run7 [list $lxl [expr { min($dyl, $lyl) }] $lxh [expr { max($dyh, $lyh) }]]
+  foreach inst [partition_insts] {
+    set box [$inst getBBox]
+    lassign $run6 xl yl xh yh
+    if { $xl < [$box xMax] && $xh > [$box xMin] && $yl < [$box yMax] && $yh > [$box yMin] } {
+      error "ECO route: the M6 run of $name crosses [$inst getName]"
+    }
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  add_guide $net M1 M2 $dbox 1
+  foreach { layer via } { M2 M3 M3 M4 M4 M5 M5 M6 } {
+    add_guide $net $layer $via $dbox
+  }
+  add_guide $net M6 M6 $run6
+  add_guide $net M6 M7 $cbox
+  add_guide $net M7 M7 $run7
+  foreach { layer via } { M6 M7 M5 M6 M4 M5 M3 M4 M2 M3 } {
+    add_guide $net $layer $via $lbox
+  }
+  add_guide $net M1 M2 $lbox 1
+  lappend nets [$net getName]
+  puts "ECO route: $name guided on M6 in its driver's row and M7 in its load's column, [expr { ([lindex $run7 3] - [lindex $run7 1]) / double($dbu) }] um"
+}
+
 set nets [lsort -unique $nets]
 foreach name $nets {
   set net [$block findNet $name]

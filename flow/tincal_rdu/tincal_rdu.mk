@@ -186,6 +186,14 @@ TOP_ECO_ROUTE_WINDOW ?= 0.5
 # where the detailed router's last report of route-14 gave none. The
 # signal net is routed again; the clock net keeps its wires.
 TOP_ECO_REROUTE_NETS ?= u_result.g_partition[3].u_round/_0455_
+# Two-pin nets routed again on M6 and M7 over the partition
+# (eco_route.tcl): run tincal_rdu-signoff-13 read their loads at 0.358 ns
+# (wire14598/A) and 0.352 ns (u_result.g_partition[2].u_round/row_t0[88]
+# D) at SS, against 0.32 ns, and the func session found no larger driver
+# that brings them under it (0.352 ns with BUFx24): the global route put
+# them on 122 um of M3 and up to 54 um of M2 through the channel between
+# the partitions, where no placement row allows a repeater.
+TOP_ECO_M7_NETS      ?= net14581 net9486
 TOP_ECO_VARS = RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_vt.tcl \
   ECO_SPEF=$(TOP_WORK)/objects/asap7/tincal_rdu/base/6_0_eco.spef \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
@@ -203,7 +211,8 @@ top-eco-stage:
 top-eco-route:
 	test -f $(TOP_RESULTS)/6_0_eco_shift.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	  ECO_ROUTE_WINDOW=$(TOP_ECO_ROUTE_WINDOW) ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)'
+	  ECO_ROUTE_WINDOW=$(TOP_ECO_ROUTE_WINDOW) ECO_REROUTE_NETS='$(TOP_ECO_REROUTE_NETS)' \
+	  ECO_M7_NETS='$(TOP_ECO_M7_NETS)'
 
 # The shift session's swaps that put a functional path under the guard are
 # taken back, on the routed step's own extracted wires
