@@ -32,8 +32,11 @@
 # - guard reads 6_0_eco_route.odb and its own extraction (an extract
 #   session on that database), times the func mode, and takes back every
 #   swap of the shift session on a slow-corner path under ECO_FLAT_GUARD,
-#   where the cell's routed pins fit its former master. It writes
-#   6_1_fill.odb for the flow's final report and GDS.
+#   where the cell's routed pins fit its former master; then it swaps to
+#   SL the drivers of nets over the slew limit and the cells of input
+#   paths under ECO_FLAT_GUARD, keeping fast-corner
+#   hold over ECO_HOLD_FLOOR. It writes 6_1_fill.odb for the flow's final
+#   report and GDS.
 # The clock network changes only where ECO_CLOCK_SL names a clock buffer:
 # a path's cells are taken from its endpoint back to the launching
 # register, both included, and clock gates are never swapped.
@@ -731,6 +734,37 @@ if { $mode eq "guard" } {
     }
   }
   puts "ECO: $reverted shift swaps taken back, $refused could not be"
+
+  # Drivers of nets over the slew limit on the routed step's wires go to SL
+  # (run tincal_rdu-signoff-14 read wire14466/A at 0.323 ns at SS, a net
+  # that the routed step had routed again)
+  set count 0
+  foreach inst [slew_drivers slow] {
+    incr count [speed_up $inst slew]
+  }
+  set back [guard min fast $hold_floor slew]
+  puts "ECO: $count drivers of nets over the slew limit swapped to SL, $back taken back for hold"
+
+  # Input paths under ECO_FLAT_GUARD at the slow corner go to SL, as long as
+  # no fast-corner hold path falls under ECO_HOLD_FLOOR
+  # Flat timing counts the input budgets from a later reference register
+  # than the top does: on route-14 with the ECO of run tincal_rdu-eco-4 it
+  # read -1.6 ps and -1.1 ps at SS on two ingress inputs (capture_data[11]
+  # and [233]), whose delay cells from the global route's hold repair
+  # leave them 50.4 and 70.8 ps of hold at FF in the sign-off's own view.
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set count 0
+    foreach inst [insts_on_paths -path_delay max -scenes slow -from [all_inputs] -group_path_count 2000 \
+                    -endpoint_path_count 2 -slack_max $::env(ECO_FLAT_GUARD)] {
+      incr count [speed_up $inst flat]
+    }
+    set back [guard min fast $hold_floor flat]
+    puts [format "ECO flat round %d: %d cells of input paths swapped to SL, %d taken back for hold, WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+      $round $count $back [scene_wns slow max] [scene_wns fast min]]
+    if { $count == $back } {
+      break
+    }
+  }
 } elseif { $mode eq "func" } {
   # Clock buffers named in ECO_CLOCK_SL go to their SL twin, to move the
   # registers below them earlier; the setup rounds below then time the
