@@ -548,3 +548,43 @@ folder under the run's name.
      - 0
      - 0 (deck)
      - 25 pass; routing and drc pass (their pending rows removed); setup miss from a shift hold swap on ing_data[98]; 2 slew pins at SS
+   * - tincal_rdu-signoff-14
+     - tincal_rdu
+     - a0c6f70
+     - sign-off run on route-14 with the ECO's routed step (M7 nets) and the guard's take-back, SIGNOFF FAIL
+     - +7.2
+     - 0
+     - +4.0 (func and shift FF)
+     - 0
+     - 0 (deck)
+     - 27 pass; slack failed only on its pending row; slew 1 pin (0.323 ns, a net routed again)
+   * - tincal_rdu-eco-4
+     - tincal_rdu
+     - f0bf77b
+     - ECO stage on route-14: routed step with two nets on M7, guard session (shift take-back, slew drivers, input paths to SL)
+     - +7.2 (ECO session)
+     - 0
+     - +2.0 (func FF, ECO session)
+     - 0
+     - 0 (router)
+     - flat timing passes (+7.2 ps); clock skew 113.7 ps; trunk segments below M6 11; scan shift 17 of 17
+   * - tincal_rdu-signoff-15
+     - tincal_rdu
+     - f0bf77b
+     - sign-off run on eco-4, SIGNOFF FAIL
+     - +7.2
+     - 0
+     - +4.0 (func and shift FF)
+     - 0
+     - 0 (deck)
+     - 28 pass; electrical failed only on its pending row (0 slew pins)
+   * - tincal_rdu-signoff-16
+     - tincal_rdu
+     - a08bc22
+     - sign-off run on eco-4 with --record, SIGNOFF PASS
+     - +7.2
+     - 0
+     - +4.0 (func and shift FF)
+     - 0
+     - 0 (deck)
+     - 29 pass; figures recorded in runs/signoff.csv

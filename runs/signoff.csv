@@ -14,3 +14,19 @@ rdu_partition,setup_slack_ns,0.015443
 rdu_partition,synth_cells,33203
 rdu_partition,timed_endpoints,24050
 rdu_partition,wire_length_um,255391
+tincal_rdu,bench_bf16_elements_per_cycle,16
+tincal_rdu,bench_cycles,1016
+tincal_rdu,bench_fp32_elements_per_cycle,8
+tincal_rdu,cell_area_um2,7899.14
+tincal_rdu,core_area_um2,89132.3
+tincal_rdu,die_area_um2,90432.2
+tincal_rdu,excepted_endpoints,327
+tincal_rdu,exceptions,16
+tincal_rdu,hold_slack_ns,0.00404
+tincal_rdu,max_delays_ns,10.943
+tincal_rdu,period_ns,0.943
+tincal_rdu,power_mw,350.973
+tincal_rdu,setup_slack_ns,0.007221
+tincal_rdu,synth_cells,35892
+tincal_rdu,timed_endpoints,47699
+tincal_rdu,wire_length_um,683878

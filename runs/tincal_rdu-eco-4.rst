@@ -62,13 +62,25 @@ Before and after (sign-off runs)
 =====================================  =====================  =====================  =====================
 Figure                                 signoff-13 (eco-3)     signoff-14             signoff-15 (eco-4)
 =====================================  =====================  =====================  =====================
-setup func SS                          -6.9 ps                +7.2 ps                SO15_SETUP
-hold func / shift FF                   pass                   +4.0 / +4.0 ps         SO15_HOLD
-slew pins over 0.32 ns at SS           2                      1 (0.323 ns)           SO15_SLEW
-routing, drc, lvs                      pass                   pass                   SO15_ROUTE
-checks passed                          25                     27                     SO15_PASSED
-flat timing func SS                    -18.6 ps (5)           -1.6 ps (2)            FLAT_SS
+setup func SS                          -6.9 ps                +7.2 ps                +7.2 ps
+hold func / shift FF                   pass                   +4.0 / +4.0 ps         +4.0 / +4.0 ps
+slew pins over 0.32 ns at SS           2                      1 (0.323 ns)           0 (worst 0.317 ns)
+routing, drc, lvs                      pass                   pass                   pass
+checks passed                          25                     27                     28
+flat timing func SS                    -18.6 ps (5)           -1.6 ps (2)            +7.2 ps (hold +1.4 ps)
 =====================================  =====================  =====================  =====================
 
-signoff-14's slack check failed only on its pending item: nothing failed
-under the row, which is removed.
+signoff-14's slack check and signoff-15's electrical check failed only on
+their pending items: nothing failed under those rows, which are removed.
+With the pending list cleared of them (and of the flat timing and record
+rows), run tincal_rdu-signoff-16 at commit a08bc22 ran with
+``--record``: **SIGNOFF PASS tincal_rdu: 29 passed**; its 16 figures are in
+runs/signoff.csv.
+
+Project checks on this database (commit f0bf77b): make flat-timing passes
+(func SS setup +7.2 ps, func FF hold +4.1 ps, shift SS hold +1.4 ps, shift
+FF hold +4.1 ps); make scan-shift-top passes (17 of 17 chains); make
+vt-share passes (top 17.2%, block 19.4%); make top-check-padding and
+top-check-tracks pass. make clock-insertion fails: insertion 503.5 ps,
+skew 113.7 ps against 100 ps. make top-check-trunk fails: 11 segments
+below M6.

@@ -14,9 +14,17 @@ AHB-Lite registers).
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is the hand-off of the best routed databases of
-both levels. The design is **not signed off**: the partition passes
-sign-off, the top ends SIGNOFF OPEN. Every figure below comes from the
+Both levels now pass sign-off: the partition in the release run and the
+top in run tincal_rdu-signoff-16 (below). The block is not yet done: clock
+skew over both levels and the top's clock trunk layers miss (see "Open
+items"), and no `make signoff` from an empty build folder has been run on
+the current commit: the top's last database is route-14's (built at
+e4f5a55) with an ECO stage whose sessions ran at three commits, as said
+below.
+
+Release 1.0 (tag `v1.0`) was the hand-off of the best routed databases of
+both levels. At the release the design was **not signed off**: the
+partition passed sign-off, the top ended SIGNOFF OPEN. Every figure of this paragraph and list comes from the
 release run make-signoff-2: `make signoff` from an empty build folder in a
 fresh clone at commit e6661bf (record `runs/make-signoff-2.rst`). The run
 was made in two stretches in the same build folder, because this machine
@@ -51,55 +59,60 @@ runs the same flow.
   made in `signoff/pending` and under "Open items" below.
   `signoff run --release` was not run, since the top does not pass.
 
-After the release, run tincal_rdu-route-13 (record
-`runs/tincal_rdu-route-13.rst`, picture `runs/tincal_rdu-route-13.png`)
-built both levels again in a working build folder with three clock options
-of the top on (gate cloning, the input registers at the mean, the long
-leaf's registers moved; commit a699841). The partition repeated its
-sign-off to the last digit. The top's clock slew came within the limit
-(48.9 ps at TT), its slew misses fell from 57 to 24 pins, clock skew over
-both levels from 153.4 to 116.1 ps and trunk segments from 24 to 8; but its
-sign-off run tincal_rdu-signoff-11 ends SIGNOFF FAIL, because three clock
-gate copies placed on another copy's point were left without a clock by
-the tree builder (six registers unclocked, gate-level runs wrong), the
-detailed route ended with 2 violations at partition 0's edge and one open
-net, and flat timing still misses (-14.1 ps).
+After the release, the top was built again with three clock options on,
+which are now the flow's default (gate cloning, the input registers at the
+mean, the long leaf's registers moved; `make ... TOP_GATE_CLONE_SPAN=0
+TOP_INPUT_REGISTER_MARGIN= TOP_LEAF_SLEW_TARGET=` gives the release's
+flow). Run tincal_rdu-route-13 (commit a699841) brought clock slew within
+its limit but left unclocked gate copies, two route violations and an open
+net; their causes are fixed in run tincal_rdu-route-14 (commit e4f5a55,
+records `runs/tincal_rdu-route-13.rst` and `runs/tincal_rdu-route-14.rst`):
+zero global-route overflow and a detailed route converged to zero
+violations.
 
-Run tincal_rdu-route-14 (record `runs/tincal_rdu-route-14.rst`, commit
-e4f5a55) built the top again with the three options on, which is now the
-flow's default (`make ... TOP_GATE_CLONE_SPAN=0 TOP_INPUT_REGISTER_MARGIN=
-TOP_LEAF_SLEW_TARGET=` gives the release's flow). Three causes found on
-route-13's database are fixed in it: the copies' placement (each on a point
-no other clock sink holds); the port budgets' reference register, which
-the flow chose once on placement wires and kept, 43 ps before the mean
-arrival at FF on the routed wires, so that hold repair put up to 206 ps of
-delay cells on the ingress inputs (the tree step, the global route's
-repair and the ECO now choose it again on their own wires); and the ECO's
-delay-cell swaps, which are now checked against the routed contacts of
-each pin (the open net). Its global route ended without overflow, the
-detailed route converged to 0 violations (so the new repair step between
-routing and fillers did nothing), trunk segments below M6 read 10 in the
-trunk pass, and the ECO left func setup +5.0 ps at SS, func hold -3.6 ps
-and shift hold -7.8 ps at FF in the flow's session. Its sign-off run
-tincal_rdu-signoff-12 ends SIGNOFF FAIL with 24 checks passed, among them
-structure, crossings, equiv, rtl, gatesim, lvs, power and ir, and with the
-clock check's every item passing (its pending row is removed, as the
-command asks); still failing there: func hold at FF -0.3 ps on one
-endpoint (`u_ingress/u_queue/read_op[0]` to a header register's SI), shift
-hold at FF -2.2 ps (`scan_in[4]` to partition 1's `scan_in[0]`, 2
-endpoints), one M2 corner-to-corner spacing at (214.88, 243.37) between a
-clock net with a non-default rule and a signal net (routing and drc), and
-electrical open with 22 slew pins at SS (3 at TT and FF, worst 0.363 ns).
-Flat timing, clock insertion and the manufacturability checks were not
-run on this database. The figures below stay the release's.
+The ECO stage on route-14's routed database was then rebuilt (runs
+tincal_rdu-eco-3 and tincal_rdu-eco-4, records in `runs/`, picture
+`runs/tincal_rdu-eco-4.png`): the threshold-swap sessions now find cells
+inside the flattened hierarchies (the database escapes their brackets, so
+the rounding units and the header groups had never been swapped), repair
+functional hold too, and hand what a twin swap cannot do to a routed step
+(`flow/tincal_rdu/eco_route.tcl`), which resizes 43 drivers for slew and
+puts in one delay cell, routes their nets and the net of an M2 corner
+spacing again, and routes two long two-pin nets on M6 and M7 over the
+partitions; a last guard session in the functional mode takes back a shift
+swap that cost functional setup and swaps to SL the cells of input paths
+under 50 ps, for flat timing's later budget reference. The stage's sessions
+ran at commits 3736040, a0c6f70 and f0bf77b; `make top-eco-stage` at
+f0bf77b runs the same steps in the same order.
+
+On that database:
+
+- Sign-off run tincal_rdu-signoff-15 (commit f0bf77b): 28 checks pass,
+  among them slack (setup +7.2 ps at SS, every hold in both modes),
+  electrical (no slew or load pin over its limit), clocks, routing, DRC,
+  LVS, static drop, equivalence with the RTL, gate-level simulation and
+  mutants; it ends SIGNOFF FAIL only because the pending list still held
+  the electrical row, which nothing failed under, and open on record. Run
+  tincal_rdu-signoff-16 then ran with the pending list cleared of those
+  rows and `--record` (commit a08bc22): **SIGNOFF PASS tincal_rdu, 29
+  checks**, its figures recorded in `runs/signoff.csv`.
+- The project's checks on the same database: flat timing passes in both
+  modes at both corners (func SS setup +7.2 ps, hold at least +1.4 ps;
+  -18.6 ps before the guard session, run tincal_rdu-eco-3); the scan shift
+  of all 17 chains, SLVT share (top 17.2%, block 19.4%), padding and
+  reserved tracks pass. Still missing: `core_clk` skew over both levels
+  113.7 ps against 100 ps (insertion 503.5 ps), 11 clock trunk segments
+  of the top below M6, and the region fill (23.7% of the north strip).
 
 ## Targets and results
 
-Figures come from the release run make-signoff-2 at commit e6661bf: the
-partition's from run rdu_partition-signoff-6 and the partition steps, the
-top's from run tincal_rdu-route-12 with its ECO, its sign-off run
-tincal_rdu-signoff-10 and the block's checks in the same run; the hand-off
-read-back is of the views built from those databases. Bold marks a miss.
+The partition's figures come from the release run make-signoff-2 at
+commit e6661bf (run rdu_partition-signoff-6 and the partition steps; the
+partition has not changed since); the top's and the block's from the
+database of run tincal_rdu-route-14 with the ECO of run tincal_rdu-eco-4
+(commit f0bf77b), its sign-off runs and the project's checks on it, each
+named in the last column; the hand-off read-back is of the release's
+views. Bold marks a miss.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -115,26 +128,26 @@ read-back is of the views built from those databases. Bold marks a miss.
 | Partition DRC, LVS, routing | clean | pass (0 violations; 11,739 markers of the deck in rules that stock blocks break too), 0 router violations | rdu_partition-signoff-6 |
 | Partition trunk segments below M5, pin-dense cells without padding | zero | 0, 0 of 8,849 | make-signoff-2, e6661bf |
 | Partition outline | 113.40 x 113.40 um | 113.40 x 113.40 um | rdu_partition-signoff-6 |
-| Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-10 (goals pass) |
-| Top global route overflow | zero | 0 gcell edges, after a few congestion iterations | tincal_rdu-route-12 (make-signoff-2) |
-| Top detailed route | no violation | 0 violations at the end of the router's passes | tincal_rdu-route-12 (make-signoff-2) |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 pass; open: clocks, electrical, record (each miss in `signoff/pending`) | tincal_rdu-signoff-10 (make-signoff-2) |
-| Top setup / hold | no violation | +3.3 ps (func SS) / +1.0 ps (func FF); shift mode passes | tincal_rdu-signoff-10 (make-signoff-2) |
-| Flat timing of the block | no violation | func SS setup **-11.1 ps** (6 endpoints, TNS -34.6 ps); func FF hold +1.0 ps; shift SS and FF pass | `make flat-timing`, make-signoff-2 |
-| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 555.6 ps, **153.4 ps** (flat, SS, extracted) | `make clock-insertion`, make-signoff-2 |
-| Top clock slew, port skew | 60 ps, 47.15 ps | **128.7 ps** (TT, 776 of 10,609 pins), 43.9 ps (SS) | tincal_rdu-signoff-10 (make-signoff-2) |
-| Top power, static drop | drop at most 2% | 347.1 mW with the partitions, VDD 1.534%, VSS 1.305% | tincal_rdu-signoff-10 (make-signoff-2) |
-| Top DRC, LVS, routing | clean | pass (deck; markers only in rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-10 (make-signoff-2) |
-| Top slew and load | within the Liberty limits | **57 pins** over 0.32 ns at SS (41 TT, 42 FF; worst 0.367 ns SS, 0.385 ns FF), 0 over the load limit | tincal_rdu-signoff-10 (make-signoff-2) |
-| Top region fill | about half | strip 24.3%, column 41.3% of the free area (DR-9) | `make utilization`, make-signoff-2 |
-| Cells, block | about 112,000 placed | 186,688 standard cells placed over both levels | `make vt-share`, make-signoff-2 |
-| SRAM macros | 36 | 36 | tincal_rdu-signoff-10 (make-signoff-2) |
-| SLVT share | at most 25% | partition 20.2%, top 15.6%, block 19.0% | `make vt-share`, make-signoff-2 |
-| Clock trunk segments below their layers | zero | partition 0, top **24** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` (make-signoff-2) |
-| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` (make-signoff-2) |
-| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,346 in the abstract | `make top-check-tracks` (make-signoff-2), `make handoff-check` (make-signoff-2's databases) |
-| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` (make-signoff-2) |
-| No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state`, make-signoff-2 |
+| Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-15 (goals pass) |
+| Top global route overflow | zero | 0 gcell edges | tincal_rdu-route-14, e4f5a55 |
+| Top detailed route | no violation | 0 violations at the end of the router's passes; 0 after the ECO's routed step | tincal_rdu-route-14 (e4f5a55), tincal_rdu-eco-4 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, recorded | tincal_rdu-signoff-16, on route-14 with the ECO of tincal_rdu-eco-4 (f0bf77b) |
+| Top setup / hold | no violation | +7.2 ps (func SS) / +4.0 ps (func and shift FF) | tincal_rdu-signoff-15 (f0bf77b) |
+| Flat timing of the block | no violation | func SS setup +7.2 ps, hold at least +1.4 ps (shift SS); every mode and corner passes | `make flat-timing` on the database of tincal_rdu-eco-4 (f0bf77b) |
+| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 503.5 ps, **113.7 ps** (flat, SS, extracted) | `make clock-insertion` on the database of tincal_rdu-eco-4 (f0bf77b) |
+| Top clock slew, port skew | 60 ps, 47.15 ps | 51.5 ps (TT), 33.9 ps (SS) | tincal_rdu-signoff-15 (f0bf77b) |
+| Top power, static drop | drop at most 2% | 351.0 mW with the partitions, VDD 1.534%, VSS 1.305% | tincal_rdu-signoff-15 (f0bf77b) |
+| Top DRC, LVS, routing | clean | pass (deck: 0 violations, markers only in rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-15 (f0bf77b) |
+| Top slew and load | within the Liberty limits | 0 pins over (worst slew 0.317 ns at SS against 0.32 ns), 0 over the load limit | tincal_rdu-signoff-15 (f0bf77b) |
+| Top region fill | about half | strip 23.7%, column 43.3% of the free area (DR-9) | `make utilization` on the database of tincal_rdu-eco-4 |
+| Cells, block | about 112,000 placed | 185,536 standard cells placed over both levels | `make vt-share` on the database of tincal_rdu-eco-4 |
+| SRAM macros | 36 | 36 | tincal_rdu-signoff-15 |
+| SLVT share | at most 25% | partition 20.2%, top 17.2%, block 19.4% | `make vt-share` on the database of tincal_rdu-eco-4 |
+| Clock trunk segments below their layers | zero | partition 0, top **11** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` on the database of tincal_rdu-eco-4 |
+| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` on the database of tincal_rdu-eco-4 |
+| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,346 in the abstract | `make top-check-tracks` on the database of tincal_rdu-eco-4, `make handoff-check` (make-signoff-2's databases) |
+| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` on the netlist of tincal_rdu-eco-4 |
+| No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state` at commit a0c6f70 (RTL unchanged since the release) |
 | Hand-off views read back | within 1 ps of sign-off | top within 0.9 ps at every corner; partition func FF setup **1.3 ps** off | `make handoff` and `make handoff-check` on the databases of make-signoff-2 |
 
 ## Open items
@@ -143,12 +156,9 @@ Each miss below has its row in `signoff/pending` with the same figure.
 
 | Miss | Best figure | Cause | Attempts |
 | --- | --- | --- | --- |
-| Top clock slew | 128.7 ps at TT against 60 ps, 776 of 10,609 clock pins | the header array's gated registers hang directly on their clock gates, whose registers spread up to 145 um apart, and the core reset synchronizer's two registers on a long leaf of the tree | gates sized to 60 ps at SS (route-11); trees below the gated nets whose flops spread over more than 35 um (route-9, route-10: about 5,300 more hold buffers and global-route overflow over partition 1); gates cloned, one copy for each group of registers within 25 um, and gates moved to their registers (trial-2: clock pins over the limit's estimate 942 to 8 at global route, zero overflow, 84 hold buffers at the tree step against 244; routed with the other clock options in route-13: 48.9 ps at TT, within the limit, but three copies left unclocked by the tree builder, the route 2 violations short of clean; the copies' placement fixed, not yet routed; the options stay off) |
-| Top slew | 57 pins over 0.32 ns at SS (41 TT, 42 FF), worst 0.367 ns | nets that need buffers: a 186 um two-pin net, the queue's 51-load net, and the lower partitions' rows into the rounding units' capture registers after their M7 crossing | repair at a slew margin of 40% on global-route wires (route-11: 126 to 62 pins); SLVT drivers by ECO (eco-2: 62 to 57); buffering with a new route of every signal net (eco-1, made timing worse); with the clock options on, 24 pins (route-13, a database that fails elsewhere) |
-| Flat timing | func setup -11.1 ps at SS, 6 endpoints | all six are input budgets of `ing_data` into the ingress capture registers: the budget counts from the register clock pin nearest the mean arrival over every register, 409.0 ps at the top's sign-off but 452.8 ps in flat timing with the partitions' registers, and the capture registers are clocked at 373.1 ps behind an input path of 200 ps (a 75.8 ps hold buffer and two wire buffers); the flow aligns port registers with the top's own mean only | the partitions' own clock latency given to the tree (route-3 on); SLVT swaps on every path under 5 ps by the ECO (eco-2: -23.8 to -11.1); repairs with new buffers and a new route of every signal net (eco-1, made timing worse); input registers delayed to the top's mean less 10 ps, which now lies within 3 ps of the mean over both levels (route-13: -14.1 ps on 10 endpoints, the same budgets, so the input paths themselves are long) |
-| `core_clk` skew over both levels | 153.4 ps against 100 ps (insertion 555.6 ps) | the header array's `row_selected` registers behind its select clock gate are the latest sinks, result FIFO registers the earliest | partition clock pins balanced to the partitions' own latency (route-3 on); trees below the gated nets (route-9, route-10); gates sized to 60 ps (route-11); gate cloning with the other clock options (route-13: 116.1 ps, insertion 501.7 ps, in a database that fails elsewhere); the earliest and latest top registers brought towards the mean (trial-4: the latest came later) |
-| Top clock trunk below M6 | 24 segments | short jogs at pins of clock buffers and gates, in the pin windows of nearby trunk pins where the lower layers are open | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11 and route-12: 24); narrower pin windows (trial-3: at 0.3 um the trunk pass stopped converging at 37 violations; at 0.5 um 23 segments, the same jogs); with the gates cloned, 8 (route-13) |
-| Top region fill | strip 24.3%, column 41.3% against about half | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
+| `core_clk` skew over both levels | 113.7 ps against 100 ps (insertion 503.5 ps; database of tincal_rdu-eco-4) | the top's earliest sinks (result FIFO registers, 389.8 ps) against the partitions' latest (a register file's write clock in partition 3, 503.5 ps); the top's sinks alone span 94.8 ps and each partition 73.0 ps | partition clock pins balanced to the partitions' own latency (route-3 on); trees below the gated nets (route-9, route-10); gates sized to 60 ps (route-11); gate cloning with the other clock options (route-13: 116.1 ps; route-14: 113.7 ps, release 153.4 ps); the earliest and latest top registers brought towards the mean (trial-4: the latest came later) |
+| Top clock trunk below M6 | 11 segments (database of tincal_rdu-eco-4; 24 in the release) | short jogs at pins of clock buffers and gates, in the pin windows of nearby trunk pins where the lower layers are open | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11 and route-12: 24); narrower pin windows (trial-3: at 0.3 um the trunk pass stopped converging at 37 violations; at 0.5 um 23 segments, the same jogs); with the gates cloned, 8 (route-13) and 10 in route-14's trunk pass, 11 after its ECO |
+| Top region fill | strip 23.7%, column 43.3% against about half (database of tincal_rdu-eco-4) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
 | Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
