@@ -35,9 +35,15 @@
 #   where the cell's routed pins fit its former master; then it swaps to
 #   SL the drivers of nets over the slew limit and the cells of input
 #   paths under ECO_FLAT_GUARD, keeping fast-corner
-#   hold over ECO_HOLD_FLOOR. It writes 6_1_fill.odb for the flow's final
+#   hold over ECO_HOLD_FLOOR. Then it balances the clock (clock_balance
+#   below: the partitions' pins, and the clock cells of the earliest top
+#   registers one flavour slower). It writes 6_0_eco_guard.odb.
+# - scan reads 6_0_eco_guard.odb and the guard's extraction in the shift
+#   mode with scan_en free, as make flat-timing times it, and speeds up
+#   the clock cells of registers whose shift-enable hold is under
+#   ECO_SCAN_ENABLE_MARGIN. It writes 6_1_fill.odb for the flow's final
 #   report and GDS.
-# The clock network changes only where ECO_CLOCK_SL names a clock buffer:
+# Elsewhere the clock network changes only where ECO_CLOCK_SL names a clock buffer:
 # a path's cells are taken from its endpoint back to the launching
 # register, both included, and clock gates are never swapped.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -61,9 +67,13 @@ if { $mode eq "extract" } {
 } elseif { $mode eq "guard" } {
   read_db [file join $results 6_0_eco_route.odb]
   set sdc_file constraints/tincal_rdu.func.sdc
+  set out_file [file join $results 6_0_eco_guard.odb]
+} elseif { $mode eq "scan" } {
+  read_db [file join $results 6_0_eco_guard.odb]
+  set sdc_file constraints/tincal_rdu.shift.sdc
   set out_file [file join $results 6_1_fill.odb]
 } else {
-  error "ECO_MODE must be extract, func, shift or guard, not $mode"
+  error "ECO_MODE must be extract, func, shift, guard or scan, not $mode"
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -105,6 +115,14 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+# The scan session times the shift enable as make flat-timing does: free,
+# driven by the tester in step with core_clk from the mean register
+if { $mode eq "scan" } {
+  unset_case_analysis [get_ports scan_en]
+  set tester [at_mean_arrival core_clk]
+  set_input_delay {*}$tester -max 2000 [get_ports scan_en]
+  set_input_delay {*}$tester -min 0 [get_ports scan_en]
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef_file
 }
@@ -678,8 +696,296 @@ proc request_hold_cells { } {
   }
 }
 
+# Clock balance on the final wires (guard session)
+# make clock-insertion on route-14 with the ECO of run tincal_rdu-eco-4
+# read a skew of 113.7 ps over every register and macro of both levels at
+# SS, against 100 ps: partitions 1 to 3 reached their pins about 17 ps
+# after partition 0 (their drive buffers' wires in the channel are longer
+# than the tree step's placement estimate), which set the latest sinks
+# (503.5 ps, a register file in partition 3), and the earliest sinks were
+# result FIFO registers behind cloned entry gates (389.8 ps). Both are
+# mended by threshold twins alone, so no wire changes:
+# - each partition's clock pin that arrives more than ECO_PARTITION_CLOCK_TOL
+#   after the earliest partition pin at the slow corner gets the buffers of
+#   its own chain (the single-fanout buffers between the pin and the tree or
+#   port) swapped to SL, from the pin backwards, until it is within the
+#   tolerance;
+# - each clock gate or buffer that drives top registers arriving earlier
+#   than the latest top register less ECO_CLOCK_SPREAD at the slow corner
+#   goes one flavour slower (SL to L to R).
+# A swap is taken back if, after it, a path that starts or ends at the
+# registers below it falls under the hold floor at the fast corner or the
+# setup margin at the slow corner.
+proc clock_arrival_ps { pin { update 1 } } {
+  # the query alone reads stale arrivals after a swap: update first
+  if { $update } {
+    sta::worst_slack_cmd max
+  }
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $found core_clk slow] } {
+    error "ECO: no core_clk arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $found core_clk slow]]
+}
+proc net_driver_inst { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return "NULL"
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  return "NULL"
+}
+proc clock_swap_slower { inst } {
+  set master [$inst getMaster]
+  set next [dict get { SL L L R R "" "" "" } [vt_of [$master getName]]]
+  if { $next eq "" } {
+    return 0
+  }
+  set twin [$::db findMaster [vt_twin [$master getName] $next]]
+  if { $twin eq "NULL" || ![is_twin $master $twin] } {
+    return 0
+  }
+  return [swap_to $inst [$twin getName] clock]
+}
+proc clock_swap_faster { inst } {
+  set master [$inst getMaster]
+  if { [vt_of [$master getName]] in { "" SL } } {
+    return 0
+  }
+  set twin [$::db findMaster [vt_twin [$master getName] SL]]
+  if { $twin eq "NULL" || ![is_twin $master $twin] } {
+    return 0
+  }
+  return [swap_to $inst [$twin getName] clock]
+}
+# Worst slacks of the paths that end at or start from a set of registers
+proc register_slacks { reg_names } {
+  set hold 1e9
+  set setup 1e9
+  foreach name $reg_names {
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -to [get_cells $name] -group_path_count 1] {
+      set hold [expr { min($hold, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -from [get_cells $name] -group_path_count 1] {
+      set hold [expr { min($hold, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells $name] -group_path_count 1] {
+      set setup [expr { min($setup, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -from [get_cells $name] -group_path_count 1] {
+      set setup [expr { min($setup, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+  }
+  return [list $hold $setup]
+}
+proc clock_balance { } {
+  set tol $::env(ECO_PARTITION_CLOCK_TOL)
+  set spread $::env(ECO_CLOCK_SPREAD)
+  # Partition pins and the buffer chains that feed them alone
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set iterm [$inst findITerm core_clk]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set chain {}
+    set driver [net_driver_inst $iterm]
+    while { $driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]
+            && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2 } {
+      lappend chain $driver
+      set driver [net_driver_inst [$driver findITerm A]]
+    }
+    dict set pins [$inst getName] $chain
+  }
+  if { [dict size $pins] == 0 } {
+    error "ECO: no partition clock pin found for the clock balance"
+  }
+  set arrivals {}
+  dict for { name chain } $pins {
+    dict set arrivals $name [clock_arrival_ps [get_pins $name/core_clk]]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  dict for { name chain } $pins {
+    set start [dict get $arrivals $name]
+    set arrival $start
+    set count 0
+    foreach buffer $chain {
+      if { $arrival <= $earliest + $tol } {
+        break
+      }
+      incr count [clock_swap_faster $buffer]
+      set arrival [clock_arrival_ps [get_pins $name/core_clk]]
+    }
+    puts [format "ECO clock: %s core_clk from %.1f to %.1f ps at slow (earliest pin %.1f ps), %d of %d chain buffers to SL" \
+      $name $start $arrival $earliest $count [llength $chain]]
+  }
+
+  # Top registers by the clock cell that drives them
+  set latest -1e9
+  set drivers {}
+  sta::worst_slack_cmd max
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+    if { [incr count] % 2000 == 0 } {
+      puts "ECO clock: $count register clock pins read"
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [find_inst [get_full_name $cell]]
+    if { $inst eq "NULL" } {
+      error "ECO: no cell for the clock pin [get_full_name $pin]"
+    }
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set arrival [clock_arrival_ps $pin 0]
+    set latest [expr { max($latest, $arrival) }]
+    set driver [net_driver_inst [$inst findITerm [get_property $pin lib_pin_name]]]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    dict lappend drivers [$driver getName] [list $arrival [get_full_name $cell]]
+  }
+  set floor [expr { $latest - $spread }]
+  puts [format "ECO clock: latest top register %.1f ps at slow, floor %.1f ps" $latest $floor]
+  set count 0
+  set back 0
+  dict for { driver_name sinks } $drivers {
+    set earliest_sink [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 0 }]]
+    if { $earliest_sink >= $floor } {
+      continue
+    }
+    set driver [$::block findInst $driver_name]
+    set regs [lmap sink $sinks { lindex $sink 1 }]
+    lassign [register_slacks $regs] hold_before setup_before
+    if { ![clock_swap_slower $driver] } {
+      puts [format "ECO clock: %s (%s) has no slower twin, registers from %.1f ps" \
+        $driver_name [[$driver getMaster] getName] $earliest_sink]
+      continue
+    }
+    lassign [register_slacks $regs] hold setup
+    if { ($hold < $::hold_floor && $hold < $hold_before) || ($setup < $::setup_margin && $setup < $setup_before) } {
+      take_back $driver_name
+      incr back
+      puts [format "ECO clock: %s taken back (hold %.1f ps at fast, setup %.1f ps at slow)" $driver_name $hold $setup]
+      continue
+    }
+    incr count
+    puts [format "ECO clock: %s to %s, %d registers from %.1f ps; hold %.1f to %.1f ps at fast, setup %.1f to %.1f ps at slow" \
+      $driver_name [[$driver getMaster] getName] [llength $sinks] $earliest_sink $hold_before $hold $setup_before $setup]
+  }
+  puts [format "ECO clock: %d clock cells of early registers slowed, %d taken back" $count $back]
+}
+
+# Shift-enable hold (scan session)
+# With the partitions' pins balanced by the guard session, make flat-timing
+# on route-14 with that ECO read shift hold of -6.9 ps at SS on 18 result
+# FIFO registers of partition 2, from scan_en through its port buffer
+# (already R) to their SE pins: the flat check drives scan_en from the mean
+# register of both levels, and partitions 1 to 3 arriving 17 ps earlier
+# brought that mean about 8 ps earlier. Those registers' clock, behind a
+# leaf buffer and their entry gates, arrives 27 ps after the mean. Their
+# clock cells go one flavour faster, the gate first and then the buffer
+# that drives it, until every shift-enable hold path at either corner
+# keeps ECO_SCAN_ENABLE_MARGIN, where the top's own mean stands in for the
+# flat check's. A swap is taken back if the shift mode's hold at either
+# corner falls under the hold floor through it.
+proc scan_enable_hold { } {
+  set margin $::env(ECO_SCAN_ENABLE_MARGIN)
+  report_budget_reference core_clk
+  for { set depth 0 } { $depth < 2 } { incr depth } {
+    set regs {}
+    foreach scene { slow fast } {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -from [get_ports scan_en] \
+                          -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [$path_end pin]
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        dict set regs $cell [sta::time_sta_ui [$path_end slack]]
+      }
+    }
+    puts [format "ECO scan: %d registers with shift-enable hold under %.1f ps (depth %d)" [dict size $regs] $margin $depth]
+    set cells {}
+    dict for { name slack } $regs {
+      set inst [find_inst $name]
+      if { $inst eq "NULL" } {
+        error "ECO: no cell $name"
+      }
+      set clock_iterm "NULL"
+      foreach iterm [$inst getITerms] {
+        if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+          set clock_iterm $iterm
+        }
+      }
+      if { $clock_iterm eq "NULL" } {
+        error "ECO: no clock pin on $name"
+      }
+      set cell [net_driver_inst $clock_iterm]
+      for { set step 0 } { $step < $depth && $cell ne "NULL" } { incr step } {
+        set input "NULL"
+        foreach iterm [$cell getITerms] {
+          if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+            set input $iterm
+          }
+        }
+        if { $input eq "NULL" } {
+          set input [$cell findITerm A]
+        }
+        set cell [expr { $input eq "NULL" ? "NULL" : [net_driver_inst $input] }]
+      }
+      if { $cell ne "NULL" } {
+        dict set cells [$cell getName] $slack
+      }
+    }
+    set before_slow [scene_wns slow min]
+    set before_fast [scene_wns fast min]
+    set count 0
+    dict for { name slack } $cells {
+      set inst [$::block findInst $name]
+      if { [clock_swap_faster $inst] } {
+        incr count
+        puts [format "ECO scan: %s to %s (shift-enable hold %.1f ps below it)" $name [[$inst getMaster] getName] $slack]
+      }
+    }
+    set back [guard_clock_hold $before_slow $before_fast]
+    puts [format "ECO scan: %d clock cells to SL at depth %d, %d taken back; shift hold WNS %.1f ps at slow, %.1f ps at fast" \
+      $count $depth $back [scene_wns slow min] [scene_wns fast min]]
+  }
+  set left 0
+  foreach scene { slow fast } {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -from [get_ports scan_en] \
+                        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      incr left
+    }
+  }
+  puts "ECO scan: $left shift-enable hold paths left under the margin"
+}
+# Clock swaps of this session taken back, the last one first, while the
+# shift mode's hold at either corner is under the floor and worse than
+# before the round
+proc guard_clock_hold { before_slow before_fast } {
+  set back 0
+  set names [lreverse [dict keys $::swapped]]
+  foreach name $names {
+    if { [scene_wns slow min] >= min($::hold_floor, $before_slow)
+         && [scene_wns fast min] >= min($::hold_floor, $before_fast) } {
+      break
+    }
+    take_back $name
+    incr back
+  }
+  return $back
+}
+
 set ::swap_counts {}
-if { $mode eq "guard" } {
+if { $mode eq "scan" } {
+  scan_enable_hold
+} elseif { $mode eq "guard" } {
   # The shift session's swaps taken back where a functional path through
   # them is under ECO_FLAT_GUARD at the slow corner
   # The shift session times the shift mode alone, and a cell that is not on
@@ -765,6 +1071,8 @@ if { $mode eq "guard" } {
       break
     }
   }
+
+  clock_balance
 } elseif { $mode eq "func" } {
   # Clock buffers named in ECO_CLOCK_SL go to their SL twin, to move the
   # registers below them earlier; the setup rounds below then time the
@@ -869,7 +1177,7 @@ dict for {name master} $::swapped {
 close $changes
 
 write_db $out_file
-if { $mode eq "guard" } {
+if { $mode eq "scan" } {
   file copy -force [file join $results 5_route.sdc] [file join $results 6_1_fill.sdc]
 }
 puts "ECO written to $out_file"

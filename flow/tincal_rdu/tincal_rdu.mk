@@ -150,8 +150,10 @@ top-grt-pdn-trial:
 # session a mode, from 5_route.odb to 6_0_eco_shift.odb; then the routed
 # step (flow/tincal_rdu/eco_route.tcl) writes 6_0_eco_route.odb, and the
 # guard session, in the func mode on that database's extracted wires, takes
-# back the shift swaps that cost functional setup and writes 6_1_fill.odb,
-# from which the flow's final report and GDS follow. It starts from the routed database
+# back the shift swaps that cost functional setup and balances the clock
+# (6_0_eco_guard.odb); the scan session, in the shift mode on the same
+# wires, repairs shift-enable hold by faster clock cells and writes
+# 6_1_fill.odb, from which the flow's final report and GDS follow. It starts from the routed database
 # each time, so it can be repeated. Part of top-finish and so of make
 # signoff.
 TOP_ECO_SETUP_MARGIN ?= 5
@@ -194,12 +196,28 @@ TOP_ECO_REROUTE_NETS ?= u_result.g_partition[3].u_round/_0455_
 # them on 122 um of M3 and up to 54 um of M2 through the channel between
 # the partitions, where no placement row allows a repeater.
 TOP_ECO_M7_NETS      ?= net14581 net9486
+# Clock balance of the guard session (eco_vt.tcl): partition clock pins
+# within TOP_ECO_PARTITION_CLOCK_TOL ps of the earliest, and the clock cells
+# of top registers earlier than the latest top register less
+# TOP_ECO_CLOCK_SPREAD ps one flavour slower, at SS. The specification's
+# skew limit is 100 ps over both levels; the partition's own registers
+# spread 73 ps behind its pin (make clock-insertion on route-14 with the
+# ECO of run tincal_rdu-eco-4), and the top's latest registers (the
+# header array's) reach within 1.2 ps of partition 0's latest.
+TOP_ECO_PARTITION_CLOCK_TOL ?= 3
+TOP_ECO_CLOCK_SPREAD ?= 78
+# Shift-enable hold margin of the scan session (eco_vt.tcl), which times
+# scan_en from the top's mean register where make flat-timing uses the mean
+# of both levels
+TOP_ECO_SCAN_ENABLE_MARGIN ?= 5
 TOP_ECO_VARS = RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_vt.tcl \
   ECO_SPEF=$(TOP_WORK)/objects/asap7/tincal_rdu/base/6_0_eco.spef \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
   ECO_CLOCK_SL='$(TOP_ECO_CLOCK_SL)' ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \
-  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_FLAT_GUARD=$(TOP_ECO_FLAT_GUARD)
+  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_FLAT_GUARD=$(TOP_ECO_FLAT_GUARD) \
+  ECO_PARTITION_CLOCK_TOL=$(TOP_ECO_PARTITION_CLOCK_TOL) ECO_CLOCK_SPREAD=$(TOP_ECO_CLOCK_SPREAD) \
+  ECO_SCAN_ENABLE_MARGIN=$(TOP_ECO_SCAN_ENABLE_MARGIN)
 .PHONY: top-eco top-eco-stage top-eco-route
 top-eco-stage:
 	test -f $(TOP_RESULTS)/5_route.odb
@@ -223,6 +241,7 @@ top-eco-guard:
 	$(TOP_ORFS) run $(TOP_ECO_GUARD_VARS) ECO_MODE=extract ECO_EXTRACT_ODB=6_0_eco_route.odb \
 	  RUN_LOG_NAME_STEM=6_0_eco_guard_extract
 	$(TOP_ORFS) run $(TOP_ECO_GUARD_VARS) ECO_MODE=guard RUN_LOG_NAME_STEM=6_0_eco_guard
+	$(TOP_ORFS) run $(TOP_ECO_GUARD_VARS) ECO_MODE=scan RUN_LOG_NAME_STEM=6_0_eco_scan
 
 top-eco: top-eco-stage
 	$(TOP_ORFS) do-6_report do-gds
