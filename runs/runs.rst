@@ -588,3 +588,43 @@ folder under the run's name.
      - 0
      - 0 (deck)
      - 29 pass; figures recorded in runs/signoff.csv
+   * - tincal_rdu-eco-5
+     - tincal_rdu
+     - 16d2e5b
+     - guard session with the clock balance (partition pin chains to SL, 17 early FIFO entry gates to R) and the new scan session (11 clock cells to SL for shift-enable hold) on the database of eco-4
+     - +7.2 (flat)
+     - 0
+     - +3.8 (func FF, flat)
+     - 0
+     - 0 (no wire changed)
+     - make clock-insertion passes (skew 89.4 ps, insertion 486.1 ps; 113.7 ps before); flat timing passes in both modes (shift SS hold +8.3 ps); trunk segments below M6 11
+   * - tincal_rdu-signoff-17
+     - tincal_rdu
+     - 16d2e5b
+     - sign-off run on eco-5's guard session alone (before the scan session), SIGNOFF PASS
+     - +7.2
+     - 0
+     - +3.8 (func and shift FF)
+     - 0
+     - 0 (deck)
+     - 30 pass; flat timing on that database read shift SS hold -6.9 ps (scan enable), which the scan session then mended
+   * - tincal_rdu-signoff-18
+     - tincal_rdu
+     - 16d2e5b
+     - sign-off run on eco-5, SIGNOFF PASS
+     - +7.2
+     - 0
+     - +3.8 (func and shift FF)
+     - 0
+     - 0 (deck)
+     - 30 pass; clock skew in the top's view 82.0 ps, port skew 41.5 ps
+   * - tincal_rdu-signoff-19
+     - tincal_rdu
+     - 16d2e5b
+     - sign-off run on eco-5 with --record, SIGNOFF PASS
+     - +7.2
+     - 0
+     - +3.8 (func and shift FF)
+     - 0
+     - 0 (deck)
+     - 29 pass (record n/a while recording); runs/signoff.csv updated (hold 0.003794 ns, power 351.005 mW)

@@ -22,10 +22,10 @@ tincal_rdu,core_area_um2,89132.3
 tincal_rdu,die_area_um2,90432.2
 tincal_rdu,excepted_endpoints,327
 tincal_rdu,exceptions,16
-tincal_rdu,hold_slack_ns,0.00404
+tincal_rdu,hold_slack_ns,0.003794
 tincal_rdu,max_delays_ns,10.943
 tincal_rdu,period_ns,0.943
-tincal_rdu,power_mw,350.973
+tincal_rdu,power_mw,351.005
 tincal_rdu,setup_slack_ns,0.007221
 tincal_rdu,synth_cells,35892
 tincal_rdu,timed_endpoints,47699

@@ -14,13 +14,13 @@ AHB-Lite registers).
 
 ## Status
 
-Both levels now pass sign-off: the partition in the release run and the
-top in run tincal_rdu-signoff-16 (below). The block is not yet done: clock
-skew over both levels and the top's clock trunk layers miss (see "Open
-items"), and no `make signoff` from an empty build folder has been run on
-the current commit: the top's last database is route-14's (built at
-e4f5a55) with an ECO stage whose sessions ran at three commits, as said
-below.
+Both levels pass sign-off: the partition in the release run and the top
+in runs tincal_rdu-signoff-16 and tincal_rdu-signoff-18 (below). Flat
+timing and `core_clk` insertion and skew over both levels pass since the
+clock balance of run tincal_rdu-eco-5 (skew 89.4 ps against 100 ps). The
+block is not yet done: the top's clock trunk layers miss (11 segments
+below M6) and the region fill stays under half (see "Open items").
+REBUILD_STATUS
 
 Release 1.0 (tag `v1.0`) was the hand-off of the best routed databases of
 both levels. At the release the design was **not signed off**: the
@@ -85,7 +85,7 @@ under 50 ps, for flat timing's later budget reference. The stage's sessions
 ran at commits 3736040, a0c6f70 and f0bf77b; `make top-eco-stage` at
 f0bf77b runs the same steps in the same order.
 
-On that database:
+On that database (run tincal_rdu-eco-4):
 
 - Sign-off run tincal_rdu-signoff-15 (commit f0bf77b): 28 checks pass,
   among them slack (setup +7.2 ps at SS, every hold in both modes),
@@ -100,17 +100,44 @@ On that database:
   modes at both corners (func SS setup +7.2 ps, hold at least +1.4 ps;
   -18.6 ps before the guard session, run tincal_rdu-eco-3); the scan shift
   of all 17 chains, SLVT share (top 17.2%, block 19.4%), padding and
-  reserved tracks pass. Still missing: `core_clk` skew over both levels
-  113.7 ps against 100 ps (insertion 503.5 ps), 11 clock trunk segments
-  of the top below M6, and the region fill (23.7% of the north strip).
+  reserved tracks pass. Still missing then: `core_clk` skew over both
+  levels 113.7 ps against 100 ps (insertion 503.5 ps), 11 clock trunk
+  segments of the top below M6, and the region fill (23.7% of the north
+  strip).
+
+The clock skew was then closed by threshold twins on the same routed
+wires (run tincal_rdu-eco-5, commit 16d2e5b, record
+`runs/tincal_rdu-eco-5.rst`). The guard session now balances the clock:
+partitions 1 to 3, whose pins arrived about 17 ps after partition 0's on
+the routed wires, get buffers of their own pin chains swapped to SL until
+each pin is within 3 ps of the earliest, and the 17 entry gates of the
+result FIFOs whose registers arrive earliest go from L to R. The
+partitions' earlier clock brought the flat check's scan-enable reference
+about 8 ps earlier (shift hold -6.9 ps at SS on 18 FIFO registers of
+partition 2), so a new last session, in the shift mode with `scan_en` free
+as the flat check has it, speeds up those registers' gates and leaf
+buffers (11 cells to SL). On that database:
+
+- `make clock-insertion` passes: insertion 486.1 ps, skew 89.4 ps
+  (earliest sink 396.7 ps, latest 486.1 ps).
+- `make flat-timing` passes: func SS setup +7.2 ps, func FF hold +3.8 ps,
+  shift SS hold +8.3 ps, shift FF hold +2.6 ps.
+- Sign-off run tincal_rdu-signoff-18: **SIGNOFF PASS tincal_rdu, 30
+  checks** (setup +7.2 ps at SS, hold +3.8 ps at FF in both modes, port
+  skew 41.5 ps against 47.15 ps); run tincal_rdu-signoff-19 repeated it
+  with `--record`.
+- `make vt-share`, `make scan-shift-top`, `make top-check-padding`,
+  `make top-check-tracks` and `make utilization` pass; `make
+  top-check-trunk` still reads 11 segments.
 
 ## Targets and results
 
 The partition's figures come from the release run make-signoff-2 at
 commit e6661bf (run rdu_partition-signoff-6 and the partition steps; the
 partition has not changed since); the top's and the block's from the
-database of run tincal_rdu-route-14 with the ECO of run tincal_rdu-eco-4
-(commit f0bf77b), its sign-off runs and the project's checks on it, each
+database of run tincal_rdu-route-14 with the ECO of run tincal_rdu-eco-5
+(commit 16d2e5b; the ECO of run tincal_rdu-eco-4 with the clock balance
+and scan sessions), its sign-off runs and the project's checks on it, each
 named in the last column; the hand-off read-back is of the release's
 views. Bold marks a miss.
 
@@ -131,22 +158,22 @@ views. Bold marks a miss.
 | Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-15 (goals pass) |
 | Top global route overflow | zero | 0 gcell edges | tincal_rdu-route-14, e4f5a55 |
 | Top detailed route | no violation | 0 violations at the end of the router's passes; 0 after the ECO's routed step | tincal_rdu-route-14 (e4f5a55), tincal_rdu-eco-4 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, recorded | tincal_rdu-signoff-16, on route-14 with the ECO of tincal_rdu-eco-4 (f0bf77b) |
-| Top setup / hold | no violation | +7.2 ps (func SS) / +4.0 ps (func and shift FF) | tincal_rdu-signoff-15 (f0bf77b) |
-| Flat timing of the block | no violation | func SS setup +7.2 ps, hold at least +1.4 ps (shift SS); every mode and corner passes | `make flat-timing` on the database of tincal_rdu-eco-4 (f0bf77b) |
-| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 503.5 ps, **113.7 ps** (flat, SS, extracted) | `make clock-insertion` on the database of tincal_rdu-eco-4 (f0bf77b) |
-| Top clock slew, port skew | 60 ps, 47.15 ps | 51.5 ps (TT), 33.9 ps (SS) | tincal_rdu-signoff-15 (f0bf77b) |
-| Top power, static drop | drop at most 2% | 351.0 mW with the partitions, VDD 1.534%, VSS 1.305% | tincal_rdu-signoff-15 (f0bf77b) |
-| Top DRC, LVS, routing | clean | pass (deck: 0 violations, markers only in rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-15 (f0bf77b) |
-| Top slew and load | within the Liberty limits | 0 pins over (worst slew 0.317 ns at SS against 0.32 ns), 0 over the load limit | tincal_rdu-signoff-15 (f0bf77b) |
-| Top region fill | about half | strip 23.7%, column 43.3% of the free area (DR-9) | `make utilization` on the database of tincal_rdu-eco-4 |
-| Cells, block | about 112,000 placed | 185,536 standard cells placed over both levels | `make vt-share` on the database of tincal_rdu-eco-4 |
-| SRAM macros | 36 | 36 | tincal_rdu-signoff-15 |
-| SLVT share | at most 25% | partition 20.2%, top 17.2%, block 19.4% | `make vt-share` on the database of tincal_rdu-eco-4 |
-| Clock trunk segments below their layers | zero | partition 0, top **11** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` on the database of tincal_rdu-eco-4 |
-| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` on the database of tincal_rdu-eco-4 |
-| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,346 in the abstract | `make top-check-tracks` on the database of tincal_rdu-eco-4, `make handoff-check` (make-signoff-2's databases) |
-| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` on the netlist of tincal_rdu-eco-4 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded | tincal_rdu-signoff-18 and -19 (`--record`), on route-14 with the ECO of tincal_rdu-eco-5 (16d2e5b) |
+| Top setup / hold | no violation | +7.2 ps (func SS) / +3.8 ps (func and shift FF) | tincal_rdu-signoff-18 (16d2e5b) |
+| Flat timing of the block | no violation | func SS setup +7.2 ps, func FF hold +3.8 ps, shift SS hold +8.3 ps, shift FF hold +2.6 ps | `make flat-timing` on the database of tincal_rdu-eco-5 (16d2e5b) |
+| `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 486.1 ps, 89.4 ps (flat, SS, extracted; 113.7 ps before the clock balance) | `make clock-insertion` on the database of tincal_rdu-eco-5 (16d2e5b) |
+| Top clock slew, port skew | 60 ps, 47.15 ps | 51.5 ps (TT), 41.5 ps (SS) | tincal_rdu-signoff-18 (16d2e5b) |
+| Top power, static drop | drop at most 2% | 351.0 mW with the partitions, VDD 1.534%, VSS 1.305% | tincal_rdu-signoff-18 (16d2e5b) |
+| Top DRC, LVS, routing | clean | pass (deck: 0 violations, markers only in rules that stock blocks break too), LVS and routing pass | tincal_rdu-signoff-18 (16d2e5b) |
+| Top slew and load | within the Liberty limits | 0 pins over (worst slew 0.317 ns at SS against 0.32 ns), 0 over the load limit | tincal_rdu-signoff-18 (16d2e5b) |
+| Top region fill | about half | strip 23.7%, column 43.3% of the free area (DR-9) | `make utilization` on the database of tincal_rdu-eco-5 |
+| Cells, block | about 112,000 placed | 185,536 standard cells placed over both levels | `make vt-share` on the database of tincal_rdu-eco-5 |
+| SRAM macros | 36 | 36 | tincal_rdu-signoff-18 |
+| SLVT share | at most 25% | partition 20.2%, top 17.2%, block 19.4% | `make vt-share` on the database of tincal_rdu-eco-5 |
+| Clock trunk segments below their layers | zero | partition 0, top **11** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` on the database of tincal_rdu-eco-5 |
+| Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` on the database of tincal_rdu-eco-5 |
+| Shapes on reserved M7 tracks | zero | top 0 in the layout, 0 of 2,346 in the abstract | `make top-check-tracks` on the database of tincal_rdu-eco-5, `make handoff-check` (make-signoff-2's databases) |
+| Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` on the netlist of tincal_rdu-eco-5 |
 | No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state` at commit a0c6f70 (RTL unchanged since the release) |
 | Hand-off views read back | within 1 ps of sign-off | top within 0.9 ps at every corner; partition func FF setup **1.3 ps** off | `make handoff` and `make handoff-check` on the databases of make-signoff-2 |
 
@@ -156,9 +183,8 @@ Each miss below has its row in `signoff/pending` with the same figure.
 
 | Miss | Best figure | Cause | Attempts |
 | --- | --- | --- | --- |
-| `core_clk` skew over both levels | 113.7 ps against 100 ps (insertion 503.5 ps; database of tincal_rdu-eco-4) | the top's earliest sinks (result FIFO registers, 389.8 ps) against the partitions' latest (a register file's write clock in partition 3, 503.5 ps); the top's sinks alone span 94.8 ps and each partition 73.0 ps | partition clock pins balanced to the partitions' own latency (route-3 on); trees below the gated nets (route-9, route-10); gates sized to 60 ps (route-11); gate cloning with the other clock options (route-13: 116.1 ps; route-14: 113.7 ps, release 153.4 ps); the earliest and latest top registers brought towards the mean (trial-4: the latest came later) |
-| Top clock trunk below M6 | 11 segments (database of tincal_rdu-eco-4; 24 in the release) | short jogs at pins of clock buffers and gates, in the pin windows of nearby trunk pins where the lower layers are open | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11 and route-12: 24); narrower pin windows (trial-3: at 0.3 um the trunk pass stopped converging at 37 violations; at 0.5 um 23 segments, the same jogs); with the gates cloned, 8 (route-13) and 10 in route-14's trunk pass, 11 after its ECO |
-| Top region fill | strip 23.7%, column 43.3% against about half (database of tincal_rdu-eco-4) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
+| Top clock trunk below M6 | 11 segments (databases of tincal_rdu-eco-4 and -eco-5; 24 in the release) | short jogs at pins of clock buffers and gates, in the pin windows of nearby trunk pins where the lower layers are open | guides on M6 and M7 only (route-2: 53); trunks routed alone with the layers below M6 blocked outside their pins, kept as fixed wires (route-8: 30, route-11 and route-12: 24); narrower pin windows (trial-3: at 0.3 um the trunk pass stopped converging at 37 violations; at 0.5 um 23 segments, the same jogs); with the gates cloned, 8 (route-13) and 10 in route-14's trunk pass, 11 after its ECO |
+| Top region fill | strip 23.7%, column 43.3% against about half (databases of tincal_rdu-eco-4 and -eco-5) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
 | Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
