@@ -101,7 +101,9 @@ The middle column is the database after the guard session (sign-off run
 tincal_rdu-signoff-17; make flat-timing and make clock-insertion on it).
 The eco-4 column is runs tincal_rdu-signoff-15 and -16 and the checks on
 that database. The sign-off's count of checks rose from 29 to 30 with the
-goals check of the outline.
+goals check of the outline. Run tincal_rdu-signoff-19 repeated
+signoff-18 with ``--record`` (SIGNOFF PASS, 29 checks, record not
+applicable while recording) and updated runs/signoff.csv.
 
 Project checks on the eco-5 database (commit 16d2e5b): make flat-timing
 passes (func SS setup +7.2 ps, func FF hold +3.8 ps, shift SS hold +8.3

@@ -20,7 +20,9 @@ timing and `core_clk` insertion and skew over both levels pass since the
 clock balance of run tincal_rdu-eco-5 (skew 89.4 ps against 100 ps). The
 block is not yet done: the top's clock trunk layers miss (11 segments
 below M6) and the region fill stays under half (see "Open items").
-REBUILD_STATUS
+The top's database is route-14's (built at e4f5a55) with an ECO stage whose
+sessions ran at four commits, as said below; a `make signoff` from an
+empty build folder at the current flow has not yet finished.
 
 Release 1.0 (tag `v1.0`) was the hand-off of the best routed databases of
 both levels. At the release the design was **not signed off**: the
