@@ -628,3 +628,13 @@ folder under the run's name.
      - 0
      - 0 (deck)
      - 29 pass (record n/a while recording); runs/signoff.csv updated (hold 0.003794 ns, power 351.005 mW)
+   * - make-signoff-3
+     - both
+     - 8d81939, then 16d2e5b from the top's global route
+     - make signoff from an empty build folder in a fresh clone: both levels to GDS, both sign-off runs SIGNOFF PASS, every project check
+     - +7.2 (top), +15.4 (partition)
+     - 0
+     - +3.8 (top FF), +5.7 (partition FF)
+     - 0
+     - 0 (deck)
+     - 16 of 17 steps pass; top trunk 11 segments below M6; flat timing and clock insertion (89.4 ps) pass; databases equal route-14 and eco-5

@@ -20,9 +20,15 @@ timing and `core_clk` insertion and skew over both levels pass since the
 clock balance of run tincal_rdu-eco-5 (skew 89.4 ps against 100 ps). The
 block is not yet done: the top's clock trunk layers miss (11 segments
 below M6) and the region fill stays under half (see "Open items").
-The top's database is route-14's (built at e4f5a55) with an ECO stage whose
-sessions ran at four commits, as said below; a `make signoff` from an
-empty build folder at the current flow has not yet finished.
+`make signoff` from an empty build folder in a fresh clone (run
+make-signoff-3, record `runs/make-signoff-3.rst`; started at commit 8d81939
+and advanced to 16d2e5b, which changes only the ECO stage, before that
+stage ran) rebuilt both levels exactly: the partition's figures to the
+last digit, the top's routed database and final netlist and DEF byte for
+byte those of runs tincal_rdu-route-14 and tincal_rdu-eco-5. In it,
+**SIGNOFF PASS rdu_partition** and **SIGNOFF PASS tincal_rdu**, and 16 of
+the script's 17 steps pass; the one failure is the top's clock trunk
+check (11 segments below M6).
 
 Release 1.0 (tag `v1.0`) was the hand-off of the best routed databases of
 both levels. At the release the design was **not signed off**: the
