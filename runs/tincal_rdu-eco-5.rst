@@ -8,8 +8,10 @@ the new scan session, then the flow's final report and GDS (make
 top-finish). The sessions ran at 6 threads (static timing only, whose
 result does not depend on the count) on the code of commit 16d2e5b
 (comments edited before the commit). Every change is a threshold twin, so
-no cell moved and no wire changed: the layout picture is that of run
-tincal_rdu-eco-4. Sign-off run tincal_rdu-signoff-17 read the database
+no cell moved and no wire changed: the layout picture
+(runs/tincal_rdu-eco-5.png, make top-image on 6_final.odb, also the
+picture of make-signoff-3's identical database) is the same file as
+eco-4's. Sign-off run tincal_rdu-signoff-17 read the database
 after the guard session alone (scan session not yet written),
 tincal_rdu-signoff-18 the whole stage.
 
