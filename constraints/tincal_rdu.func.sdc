@@ -82,19 +82,25 @@ set_output_delay {*}$fab 0 [get_ports {scan_out[16]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Core reset
-# core_rst_n is asserted asynchronously and reaches only the clear pins of
-# the reset synchronizer, whose two stages absorb metastability. The bound of
-# one core_clk period keeps the assertion within a cycle of the pin.
+# core_rst_n clears both stages of the reset synchronizer at once, and the
+# clear passes through the second stage to the synchronous reset of every
+# core_clk register and to the clock gate enables. The bound of one core_clk
+# period on all of these paths makes every register take the reset by the
+# second core_clk edge after the pin falls. The release goes through both
+# stages, which absorb metastability.
 set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
 # The release is resynchronized, so no hold relation with any clock exists.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Crossings between core_clk and fab_clk
 # SWEEP_LIMIT goes to core_clk and the status words come back by four-phase
-# request and acknowledge handshakes through two-stage synchronizers. The
-# data words are held stable for at least two cycles of the receiving clock
-# before the request toggles, so a bound of one core_clk period on every
-# crossing keeps the data ahead of its request.
+# request and acknowledge handshakes through two-stage synchronizers. Each
+# data word loads on the edge at which its request rises and holds until the
+# acknowledge has fallen. The receiver takes it only at its third edge after
+# the request reaches the first synchronizer stage, at least two periods of
+# the receiving clock later. The bound of one core_clk period on every
+# crossing, data words included, keeps the data settled before it is taken,
+# so it must not be relaxed on them.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The clocks are asynchronous, so no crossing has a hold relation.

@@ -13,6 +13,13 @@ HANDOFF_RCX_RULES  = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # Folder of the SDC files that the models are written from and copied
 HANDOFF_CONSTRAINTS ?= constraints
 
+# Final results of each level: the partition's, and the top's after the
+# status acknowledge ECO, with the sign-off runs that judged them
+HANDOFF_RESULTS_rdu_partition = $(call results,rdu_partition)
+HANDOFF_RESULTS_tincal_rdu    = $(STATUS_ECO_RESULTS)
+HANDOFF_REPORT_rdu_partition  = $(HANDOFF_SIGNOFF)/rdu_partition/report.json
+HANDOFF_REPORT_tincal_rdu     = $(HANDOFF_SIGNOFF)/tincal_rdu_eco/report.json
+
 # Abstract of each level
 # The partition's abstract obstructs every layer that it uses over its whole
 # outline, as the views that the top was built with. The top's draws M7, M8
@@ -42,7 +49,7 @@ handoff_session = mkdir -p $(dir $(1)) && { $(3) > $(1) 2>&1; status=$$?; tail -
 define HANDOFF_RULES
 $(1)_HANDOFF = $(HANDOFF_DIR)/$(1)
 $(1)_HANDOFF_ENV = HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$$($(1)_HANDOFF) HANDOFF_WORK=$$($(1)_HANDOFF)/logs \
-  HANDOFF_ODB=$(call results,$(1))/6_final.odb FLOW_HOME=$(FLOW_HOME)
+  HANDOFF_ODB=$(HANDOFF_RESULTS_$(1))/6_final.odb FLOW_HOME=$(FLOW_HOME)
 $(1)_HANDOFF_VIEWS = $(1).gds $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(1).v \
   $(HANDOFF_CORNERS:%=$(1)_%.spef) $(HANDOFF_MODES:%=$(1).%.sdc) $(1).pins.txt $(1).pins.rst
 $(1)_HANDOFF_CHECKS = $$($(1)_HANDOFF)/check/read.txt \
@@ -50,7 +57,7 @@ $(1)_HANDOFF_CHECKS = $$($(1)_HANDOFF)/check/read.txt \
 
 # Abstract, pin map, netlist and parasitics from the routed database
 $$($(1)_HANDOFF)/$(1).lef $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).pins.txt $$($(1)_HANDOFF)/$(1).pins.rst \
-    $(HANDOFF_CORNERS:%=$$($(1)_HANDOFF)/$(1)_%.spef) &: $(call results,$(1))/6_final.odb \
+    $(HANDOFF_CORNERS:%=$$($(1)_HANDOFF)/$(1)_%.spef) &: $(HANDOFF_RESULTS_$(1))/6_final.odb \
     scripts/handoff_views.tcl scripts/handoff_libraries.tcl
 	@echo "Writing the layout views of $(1)"
 	@$$(call handoff_session,$$($(1)_HANDOFF)/logs/layout.log,14,$$($(1)_HANDOFF_ENV) HANDOFF_STEP=layout \
@@ -59,7 +66,7 @@ $$($(1)_HANDOFF)/$(1).lef $$($(1)_HANDOFF)/$(1).v $$($(1)_HANDOFF)/$(1).pins.txt
 
 # Timing model of one corner, one corner a session: with several loaded,
 # every model gets the slow corner's clock-to-output.
-$$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_HANDOFF)/$(1)_%.spef $(call results,$(1))/6_final.odb \
+$$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_HANDOFF)/$(1)_%.spef $(HANDOFF_RESULTS_$(1))/6_final.odb \
     $(HANDOFF_CONSTRAINTS)/$(1).func.sdc $(call handoff_macro_libs_$(1),%) scripts/handoff_views.tcl scripts/handoff_libraries.tcl
 	@echo "Writing the $$* timing model of $(1)"
 	@$$(call handoff_session,$$($(1)_HANDOFF)/logs/model_$$*.log,3,$$($(1)_HANDOFF_ENV) HANDOFF_STEP=liberty \
@@ -67,7 +74,7 @@ $$($(1)_HANDOFF)/$(1)_%.lib: $$($(1)_HANDOFF)/$(1)_%.spef $(call results,$(1))/6
 	  HANDOFF_ESTIMATE='$$(strip $$(HANDOFF_ESTIMATE_$(1)))' openroad -no_init -no_splash -threads 1 -exit scripts/handoff_views.tcl)
 
 # Layout and constraints as they are
-$$($(1)_HANDOFF)/$(1).gds: $(call results,$(1))/6_final.gds
+$$($(1)_HANDOFF)/$(1).gds: $(HANDOFF_RESULTS_$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -77,7 +84,7 @@ $$($(1)_HANDOFF)/$(1).%.sdc: $(HANDOFF_CONSTRAINTS)/$(1).%.sdc
 
 $$($(1)_HANDOFF)/README.txt: $$($(1)_HANDOFF_VIEWS:%=$$($(1)_HANDOFF)/%) scripts/handoff_report.py
 	python3 scripts/handoff_report.py readme --level $(1) --folder $$($(1)_HANDOFF) \
-	  --odb $(call results,$(1))/6_final.odb --estimate '$(strip $(HANDOFF_ESTIMATE_$(1)))' \
+	  --odb $(HANDOFF_RESULTS_$(1))/6_final.odb --estimate '$(strip $(HANDOFF_ESTIMATE_$(1)))' \
 	  --rules $(HANDOFF_RCX_RULES) --constraints $(HANDOFF_CONSTRAINTS)
 
 # Read-back of the abstract and the models
@@ -114,10 +121,9 @@ handoff:
 handoff-check:
 	@rm -rf $(HANDOFF_LEVELS:%=$(HANDOFF_DIR)/%/check)
 	-@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_CHECKS))
-	@status=0; for level in $(HANDOFF_LEVELS); do \
-	  python3 scripts/handoff_report.py check --level $$level --folder $(HANDOFF_DIR)/$$level \
-	    --odb $(BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
-	    --gds $(BUILD)/$$level/results/asap7/$$level/base/6_final.gds \
-	    --signoff $(HANDOFF_SIGNOFF)/$$level/report.json --tolerance $(HANDOFF_TOLERANCE) \
-	    --views $(PARTITION_VIEWS) || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_report.py check --level $(level) \
+	  --folder $(HANDOFF_DIR)/$(level) --odb $(HANDOFF_RESULTS_$(level))/6_final.odb \
+	  --gds $(HANDOFF_RESULTS_$(level))/6_final.gds --signoff $(HANDOFF_REPORT_$(level)) \
+	  --tolerance $(HANDOFF_TOLERANCE) --views $(PARTITION_VIEWS) || status=1; ) \
+	exit $$status

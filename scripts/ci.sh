@@ -37,6 +37,7 @@ verdict() {
 step model python3 -m unittest discover -s model -p 'test_*.py' -v
 step top_function signoff run signoff/tincal_rdu.toml --only lock,design,bench,coverage,mutants --out "$out/so_top_function"
 step partition_function signoff run signoff/rdu_partition.toml --only lock,design,bench,coverage,mutants --out "$out/so_partition_function"
+step status_eco_function bash -c "make top-status-eco-source && signoff run signoff/tincal_rdu_eco.toml --only lock,design,bench,coverage,mutants --out $out/so_status_eco_function"
 step partition_flow make ci-partition NUM_CORES="$threads" EARLY_OUT="$out/so_partition_early"
 wait
 
@@ -46,7 +47,7 @@ if [ "$(cat "$out/partition_flow.rc")" = 0 ]; then
   wait
 fi
 
-for name in model top_function partition_function partition_flow top_flow; do
+for name in model top_function partition_function status_eco_function partition_flow top_flow; do
   verdict "$name"
 done
 echo "ci: $passed passed, $failed failed"

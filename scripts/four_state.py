@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--break", dest="break_mode", choices=["", "0", "1"], default="")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder, such as an ECO's patched copy")
     options = parser.parse_args()
     out = Path(options.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -106,8 +107,9 @@ def main():
 def run(options, out):
     iverilog = require_tool("iverilog")
     vvp = require_tool("vvp")
-    package = require_file(ROOT / "rtl" / "rdu_pkg.sv", "RTL package")
-    rtl = [package] + sorted(path for path in (ROOT / "rtl").glob("*.sv") if path != package)
+    rtl_folder = Path(options.rtl)
+    package = require_file(rtl_folder / "rdu_pkg.sv", "RTL package")
+    rtl = [package] + sorted(path for path in rtl_folder.glob("*.sv") if path != package)
     bench = require_file(ROOT / BENCH, "testbench")
     macros = [require_file(ROOT / name, "macro model") for name in MACRO_MODELS]
 

@@ -77,20 +77,26 @@ collect_partition() {
   fi
 }
 
-# top to GDS on the partition's views, then its sign-off run and own checks
+# The frozen top to GDS on the partition's views and its sign-off run. The
+# status acknowledge ECO follows on its final database, and the ECO's
+# sign-off run and the project's own checks judge the result, which is the
+# design as delivered.
 if [ -f build/rdu_partition/views/rdu_partition.lef ] && step top_flow make top-finish; then
   collect_partition
   step top_signoff make top-signoff
-  step top_trunk make top-check-trunk
-  step top_padding make top-check-padding
-  step top_tracks make top-check-tracks
-  step flat_timing make flat-timing
-  step clock_insertion make clock-insertion
-  step vt_share make vt-share
-  step utilization make utilization
-  step top_scan_shift make scan-shift-top
+  if step status_eco make top-status-eco; then
+    step status_eco_signoff make top-status-eco-signoff
+    step top_trunk make status-eco-top-check-trunk
+    step top_padding make status-eco-top-check-padding
+    step top_tracks make status-eco-top-check-tracks
+    step flat_timing make status-eco-flat-timing
+    step clock_insertion make status-eco-clock-insertion
+    step vt_share make status-eco-vt-share
+    step utilization make status-eco-utilization
+    step top_scan_shift make status-eco-scan-shift-top
+  fi
 fi
-step four_state make four-state
+step four_state make top-status-eco-source status-eco-four-state
 collect_partition
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"

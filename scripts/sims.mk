@@ -38,8 +38,9 @@ scan-top-netlist:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/scan_shift.tcl
 	@test -s $(SIMS_WORK)/tincal_rdu_placed.v
 
+FOUR_STATE_RTL ?= rtl
 four-state:
-	python3 scripts/four_state.py --platform $(SIMS_PLATFORM) --break '$(FOUR_STATE_BREAK)' \
+	python3 scripts/four_state.py --platform $(SIMS_PLATFORM) --break '$(FOUR_STATE_BREAK)' --rtl $(FOUR_STATE_RTL) \
 	  --out $(SIMS_WORK)/four_state$(if $(filter-out 0,$(FOUR_STATE_BREAK)),_break)
 
 sims: four-state scan-shift-partition scan-shift-top

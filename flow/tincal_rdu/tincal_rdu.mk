@@ -257,3 +257,6 @@ top-eco-reroute:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tincal_rdu/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_REROUTE_MARGIN)
 	$(TOP_ORFS) do-6_report do-gds
+
+# Functional ECO of the status acknowledge
+-include $(CURDIR)/flow/tincal_rdu/status_eco.mk
