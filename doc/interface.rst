@@ -5,7 +5,8 @@ Tincal-RDU adds streams of FP32 or BF16 elements exactly into a tile of 512
 long-accumulator rows and returns each row once, rounded to nearest even, as
 an FP32 value. This document gives what you see at the block's ports and
 registers, and the rules you need to verify the block from outside. Every
-clocked port samples and drives on the rising edge of its clock.
+clocked port samples and drives on the rising edge of its clock. The cycle
+counts in this document hold at the rated periods, 943 ps and 2.0 ns.
 
 Block ports
 -----------
@@ -32,7 +33,8 @@ Clocks, resets and test
      - in
      - 1
      - Datapath reset, active low. Asserted asynchronously, released through
-       a two-stage synchronizer in ``core_clk``.
+       a two-stage synchronizer in ``core_clk``. In functional mode a pulse
+       of at least 325 ps resets the ``core_clk`` domain fully.
    * - ``fab_rst_n``
      - in
      - 1
@@ -95,9 +97,10 @@ Ingress (west edge, ``core_clk``)
        Registered.
 
 A beat is transferred at a rising edge of ``core_clk`` where ``ing_valid``
-and ``ing_ready`` are both 1. The sender holds 512 credits after reset,
-spends one for each beat it transfers, and gets one back for each cycle in
-which ``ing_credit`` is 1. A sender that keeps to its credits never sees
+and ``ing_ready`` are both 1. Until it is transferred, a beat may be changed
+or withdrawn. The sender holds 512 credits after reset, spends one for each
+beat it transfers, and gets one back for each cycle in which ``ing_credit``
+is 1. A sender that keeps to its credits never sees
 ``ing_ready`` low outside reset. The ingress buffer holds 512 beats, so
 ``ing_ready`` falls only when 512 beats are waiting.
 
@@ -227,7 +230,8 @@ of a readout follows the last beat of the previous readout. Results of a
 READOUT appear only after every ADD beat ahead of it has been added.
 
 ADD beats that arrive while a readout is in progress wait in the ingress
-buffer and are added to the next tile. The ingress buffer keeps returning
+buffer and are added to the next tile. A readout stops dispatch for at most
+150 cycles while ``res_ready`` stays 1. The ingress buffer keeps returning
 credits only as beats leave it, so a sender that runs out of credits waits
 for the readout to finish.
 
@@ -262,9 +266,14 @@ Registers
      - ``[0]`` CORE_READY: the ``core_clk`` domain is out of reset.
        ``[1]`` BUSY: a clear, readout or sweep is in progress.
        ``[2]`` CONFIG_PENDING: a ``SWEEP_LIMIT`` value has not yet reached
-       the ``core_clk`` domain. Bit 2 reads 1 from the end of a fabric reset
-       until the first value is acknowledged, and bit 0 follows the core
-       reset, so the value read after a fabric reset depends on the core.
+       the ``core_clk`` domain. Bits ``[31:3]`` read 0.
+       Bit 0 follows ``core_rst_n`` within 4 ``fab_clk`` cycles, so the
+       value read after a fabric reset depends on the core. Bit 2 reads 1
+       from the end of a fabric reset until the first value is
+       acknowledged. After ``core_rst_n`` falls, bit 2 reads 1 from at most
+       4 ``fab_clk`` cycles later until the resend is acknowledged. With
+       both domains out of reset, bit 2 reads 0 within 24 ``fab_clk``
+       cycles of the last write or reset.
    * - ``0x00C``
      - ``EVENTS``
      - RO
@@ -281,9 +290,16 @@ Registers
 Reads of any other offset return 0, and writes to them or to read-only
 registers are ignored, with an OKAY response. ``STATUS[1]``, ``EVENTS``
 and ``ERRORS`` are counted in the ``core_clk`` domain and copied to the
-``fab_clk`` domain continuously, so they lag the datapath by up to 12
-``fab_clk`` cycles. ``EVENTS`` and ``ERRORS`` return to 0 with a core
-reset, and read 0 while the core is in reset.
+``fab_clk`` domain continuously, so a value read is at most 12 ``fab_clk``
+cycles older than the count behind it. A beat with the reserved op code or
+a misaligned base is counted two ``core_clk`` cycles after its transfer.
+After a fabric reset the three read 0 until the first copy taken after the
+release, at most 12 ``fab_clk`` cycles later.
+``STATUS[1]``, ``EVENTS`` and ``ERRORS`` return to 0 with a core reset, and
+read 0 while the core is in reset. ``BUSY`` reads 1 again during the clear
+after the reset. A readout counts as completed, and ``BUSY`` falls, once
+the partitions have sent every row. Up to 18 of its last result beats can
+then still wait at the result port.
 
 Special cases
 -------------
@@ -303,15 +319,17 @@ Special cases
      - The READOUT returns exactly the ADD beats ahead of it. The ADD beats
        behind it go to the next tile.
    * - A count reaching its limit (sweep)
-     - The block stops dispatch, resolves all deferred carries of the tile
-       in about 130 cycles, and resumes. Not visible at the ports apart
-       from the delay and ``EVENTS[31:16]``.
+     - The block stops dispatch for at most 150 cycles, resolves all
+       deferred carries of the tile, and resumes. Not visible at the ports
+       apart from the delay and ``EVENTS[31:16]``.
    * - A sweep requested during a readout
      - The readout resolves every row, so no sweep follows.
    * - 512 beats waiting (buffer full)
      - ``ing_ready`` is 0 until a beat leaves the buffer.
    * - Buffer empty and dispatch running
      - A beat passes to the partitions two cycles after it is transferred.
+       Its ``ing_credit`` pulse is sampled at the second edge after the
+       transfer.
    * - ``res_ready`` held at 0 during a readout
      - The readout pauses, no result is lost, and the block stops only when
        its result FIFOs and the ingress buffer are full.
@@ -328,7 +346,9 @@ Special cases
      - The ingress buffer and the tile are emptied, any readout is
        abandoned, ``ing_ready``, ``ing_credit`` and ``res_valid`` are 0 from
        the first ``core_clk`` edge in reset, and the sender's credit count
-       is reset with the block to 512. The registers keep their values, and
+       is reset with the block to 512. A beat transferred at the first
+       ``core_clk`` edge in reset, where ``ing_ready`` can still be 1, is
+       discarded with the buffer. The registers keep their values, and
        ``SWEEP_LIMIT`` is sent to the ``core_clk`` domain again after the
        reset ends. AHB accesses complete normally during a core reset.
    * - ``fab_rst_n`` alone asserted in mid-traffic
@@ -336,10 +356,12 @@ Special cases
        ``SWEEP_LIMIT`` is sent to the ``core_clk`` domain after the reset
        ends. The datapath keeps running, and no beat or result is lost.
    * - First ``core_clk`` cycle after ``core_rst_n`` rises
-     - ``ing_ready`` rises after the synchronizer, within four ``core_clk``
-       cycles. A beat offered from the first cycle is taken when
-       ``ing_ready`` is 1, and is added once the tile has been cleared
-       (about 140 cycles after the reset ends).
+     - ``ing_ready`` is sampled 1 at the fourth rising ``core_clk`` edge
+       after the release at the latest, one edge later when the release
+       meets the first edge. A beat offered from the first cycle is taken
+       when ``ing_ready`` is 1, and is added once the tile has been
+       cleared. The first beat is dispatched at most 140 cycles after the
+       release.
    * - First ``fab_clk`` cycle after ``fab_rst_n`` rises
      - A transfer whose address phase is in that cycle is taken like any
        other.

@@ -72,7 +72,9 @@ partition's output register, the top's input register, the beats already
 in the lane pipeline), so the margin is more than 2^21 adds.
 
 For test, ``SWEEP_LIMIT`` lowers the limit to 2^SHIFT with ``SHIFT`` from
-1 to 22, which lets a testbench reach a sweep within a few beats.
+1 to 22, which lets a testbench reach a sweep within a few beats. Every
+finite element, a zero too, writes both its words, and NaN and infinities
+write none.
 
 Resolve
 ~~~~~~~
@@ -192,10 +194,12 @@ beat left alone in the collector goes to dispatch when the array is empty,
 and is otherwise written alone into its half of a row.
 
 The buffer holds 512 beats, and the sender holds 512 credits after reset.
-A readout stops dispatch for about 150 cycles and a sweep for about 130,
-and a sender at full rate fills 150 places in that time. The remaining
-credits cover a credit return loop of over 300 cycles, so a sender on a
-link of ordinary length never waits for credits.
+A readout stops dispatch for at most 150 cycles while ``res_ready`` stays
+1, a sweep for at most 150, and a sender at full rate fills 150 places in
+that time. The remaining credits cover a credit return loop of over 300
+cycles, so a sender on a link of ordinary length does not wait for credits
+at a readout or sweep that finds the buffer empty. The first beat after a
+core reset is dispatched at most 140 cycles after the release.
 
 Result credits
 ~~~~~~~~~~~~~~
@@ -230,8 +234,11 @@ The two clocks are asynchronous. ``SWEEP_LIMIT`` goes from ``fab_clk`` to
 acknowledge handshake, and the status counters come back the same way. A
 four-phase handshake returns to its idle state by levels alone, so a reset
 of one side that cuts a transfer short leaves no false request or lost
-acknowledge: the other side sees the reset side's level drop and completes
-its own half. The ``fab_clk`` side resends the control values after its own
+acknowledge. A reset drops the request of its side and holds the
+``SWEEP_LIMIT`` acknowledge at 0, so a value that a core reset cuts short
+is taken again after it. The status acknowledge is held at 1 in a fabric
+reset, so the ``core_clk`` side drops a request that the reset cuts short,
+and the first copy after the reset comes from a snapshot taken after it. The ``fab_clk`` side resends the control values after its own
 reset, after it sees the ``core_clk`` domain leave reset, and after each
 write, so both domains hold the same values once both are out of reset.
 
