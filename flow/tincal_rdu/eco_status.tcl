@@ -47,11 +47,11 @@ proc net_driver { net } {
 source [file join [file dirname [info script]] route.tcl]
 global_route -start_incremental
 
-# Return a net's source, past any buffers, as {net driver}
+# Return a net's source, past any buffers and hold buffers, as {net driver}
 proc net_source { net } {
   while { 1 } {
     set driver [net_driver $net]
-    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    if { $driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
       return [list $net $driver]
     }
     set net [[$driver findITerm A] getNet]

@@ -10,8 +10,11 @@ STATUS_ECO_SOURCE  = $(BUILD)/eco_status/source
 STATUS_ECO_VARIANT = eco_status
 STATUS_ECO_RESULTS = $(TOP_WORK)/results/asap7/tincal_rdu/$(STATUS_ECO_VARIANT)
 STATUS_ECO_REPORTS = $(TOP_WORK)/reports/asap7/tincal_rdu/$(STATUS_ECO_VARIANT)
-STATUS_ECO_RTL     = $(filter-out $(PARTITION_RTL:%=$(STATUS_ECO_SOURCE)/rtl/%.sv), \
-  $(sort $(wildcard $(STATUS_ECO_SOURCE)/rtl/*.sv)))
+# The partition's RTL stays out, as config.mk leaves it out of the frozen
+# top's synthesis. The list is made from the patched copy of rtl/.
+STATUS_ECO_PARTITION_RTL = rdu_partition rdu_partition_ctrl rdu_lane rdu_bank_ram rdu_resolver
+STATUS_ECO_RTL     = $(filter-out $(STATUS_ECO_PARTITION_RTL:%=$(STATUS_ECO_SOURCE)/rtl/%.sv), \
+  $(patsubst rtl/%,$(STATUS_ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 STATUS_ECO_CHECKS  = $(BUILD)/checks_eco_status
 STATUS_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=$(STATUS_ECO_VARIANT)
 
