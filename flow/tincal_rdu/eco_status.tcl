@@ -62,8 +62,7 @@ proc net_source { net } {
 set register [find_one_inst {u_config_cdc.status_ack$_SDFFE_PN0P_}]
 set sync [find_one_inst {u_config_cdc.u_status_req_sync.q$_DFF_P_}]
 set request_inverted [[$sync findITerm QN] getNet]
-set data_net [[$register findITerm D] getNet]
-set gate [net_driver $data_net]
+lassign [net_source [[$register findITerm D] getNet]] data_net gate
 if { $gate eq "NULL" } {
   error "ECO status: nothing drives [$data_net getName]"
 }
