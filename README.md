@@ -14,129 +14,39 @@ AHB-Lite registers).
 
 ## Status
 
-Both levels pass sign-off: the partition in the release run and the top
-in runs tincal_rdu-signoff-16 and tincal_rdu-signoff-18 (below). Flat
-timing and `core_clk` insertion and skew over both levels pass since the
-clock balance of run tincal_rdu-eco-5 (skew 89.4 ps against 100 ps). The
-block is not yet done: the top's clock trunk layers miss (11 segments
-below M6) and the region fill stays under half (see "Open items").
-`make signoff` from an empty build folder in a fresh clone (run
-make-signoff-3, record `runs/make-signoff-3.rst`; started at commit 8d81939
-and advanced to 16d2e5b, which changes only the ECO stage, before that
-stage ran) rebuilt both levels exactly: the partition's figures to the
-last digit, the top's routed database and final netlist and DEF byte for
-byte those of runs tincal_rdu-route-14 and tincal_rdu-eco-5. In it,
-**SIGNOFF PASS rdu_partition** and **SIGNOFF PASS tincal_rdu**, and 16 of
-the script's 17 steps pass; the one failure is the top's clock trunk
-check (11 segments below M6).
+The design is the frozen design with the status acknowledge ECO
+(`eco/status_ack.patch`, `flow/tincal_rdu/eco_status.tcl`). The ECO is
+done on RTL but not yet on the layout, so the block is not ready for
+hand-off.
+
+- The frozen design is signed off at both levels: **SIGNOFF PASS
+  rdu_partition** (run rdu_partition-signoff-6) and **SIGNOFF PASS
+  tincal_rdu** on the top of run tincal_rdu-route-14 with the timing ECO
+  of run tincal_rdu-eco-5 (runs tincal_rdu-signoff-18 and -19). Flat
+  timing and `core_clk` insertion and skew over both levels pass (skew
+  89.4 ps against 100 ps). `make signoff` from an empty build folder
+  rebuilds both levels byte for byte (run make-signoff-3).
+- The ECO mends the status copies after a fabric reset alone. In the
+  frozen RTL the fabric side kept its status acknowledge at 0 in reset
+  and took, after the release, the snapshot that the core side had held
+  through the reset, so `ERRORS` read a count as old as the reset and
+  `BUSY` could read 1 long after a readout had ended. The patch holds
+  the acknowledge at 1 in reset. On RTL the patched copy passes the
+  testbench (12 runs and 3 extra, among them the new `fab_reset_status`,
+  which fails on the frozen RTL with 139 errors), coverage and mutants
+  (CI run of commit 11eeb56).
+  The ECO's layout step (`make top-status-eco-layout`), its sign-off run
+  and the project's checks on its results have not run yet, so the routed
+  top is still the frozen design, which has the fault. The gate swap was
+  checked on the rebuilt top's placed and globally routed databases only
+  (record `runs/status-eco-rtl-1.rst`).
+- Still open: 11 clock trunk segments of the top below M6, the top's
+  region fill, the partition's hand-off read-back (1.3 ps), the test-mode
+  reset pulse (DR-13) and the surviving mutants (see "Open items").
 
 Release 1.0 (tag `v1.0`) was the hand-off of the best routed databases of
-both levels. At the release the design was **not signed off**: the
-partition passed sign-off, the top ended SIGNOFF OPEN. Every figure of this paragraph and list comes from the
-release run make-signoff-2: `make signoff` from an empty build folder in a
-fresh clone at commit e6661bf (record `runs/make-signoff-2.rst`). The run
-was made in two stretches in the same build folder, because this machine
-routes at half the pace of the earlier one: it was stopped in the top's
-detailed route and carried on from the saved global route with the same
-make targets. The commits after e6661bf up to the tag change records,
-documents, the pending list's wording, the flat timing report's path lists
-and two flow options that are off by default, so `make signoff` at the tag
-runs the same flow.
-
-- The partition `rdu_partition` is signed off: **SIGNOFF PASS**, 29
-  checks, in run rdu_partition-signoff-6 of the release run, with the same
-  figures to the last digit as run rdu_partition-signoff-5 of
-  make-signoff-1; its trunk, padding and scan shift checks pass.
-- The top `tincal_rdu` is built by the flow from its RTL to GDS on the
-  partition's views (run tincal_rdu-route-12): zero global-route overflow,
-  a detailed route converged to zero violations, then the threshold-swap
-  ECO on the routed database (setup from -23.5 ps to +3.3 ps). Its sign-off
-  run tincal_rdu-signoff-10 ends **SIGNOFF OPEN (not signed off)**: 27
-  checks pass, among them slack, DRC, LVS, routing, static drop and
-  equivalence; open are clocks (clock slew 128.7 ps against 60 ps),
-  electrical (57 pins over the slew limit) and record (no row for a level
-  that does not pass). The run repeats the figures of runs
-  tincal_rdu-route-11, tincal_rdu-eco-2 and tincal_rdu-signoff-9.
-- The project's own checks in the same run: flat timing of the block fails
-  on functional setup at SS (-11.1 ps, 6 endpoints, all input budgets into
-  the ingress capture registers), `core_clk` skew over both levels is
-  153.4 ps against 100 ps, and 24 clock trunk segments of the top lie below
-  M6; Vt share, padding, reserved tracks, scan shift and the four-state run
-  pass.
-- Each miss is listed with its best figure, its cause and the attempts
-  made in `signoff/pending` and under "Open items" below.
-  `signoff run --release` was not run, since the top does not pass.
-
-After the release, the top was built again with three clock options on,
-which are now the flow's default (gate cloning, the input registers at the
-mean, the long leaf's registers moved; `make ... TOP_GATE_CLONE_SPAN=0
-TOP_INPUT_REGISTER_MARGIN= TOP_LEAF_SLEW_TARGET=` gives the release's
-flow). Run tincal_rdu-route-13 (commit a699841) brought clock slew within
-its limit but left unclocked gate copies, two route violations and an open
-net; their causes are fixed in run tincal_rdu-route-14 (commit e4f5a55,
-records `runs/tincal_rdu-route-13.rst` and `runs/tincal_rdu-route-14.rst`):
-zero global-route overflow and a detailed route converged to zero
-violations.
-
-The ECO stage on route-14's routed database was then rebuilt (runs
-tincal_rdu-eco-3 and tincal_rdu-eco-4, records in `runs/`, picture
-`runs/tincal_rdu-eco-4.png`): the threshold-swap sessions now find cells
-inside the flattened hierarchies (the database escapes their brackets, so
-the rounding units and the header groups had never been swapped), repair
-functional hold too, and hand what a twin swap cannot do to a routed step
-(`flow/tincal_rdu/eco_route.tcl`), which resizes 43 drivers for slew and
-puts in one delay cell, routes their nets and the net of an M2 corner
-spacing again, and routes two long two-pin nets on M6 and M7 over the
-partitions; a last guard session in the functional mode takes back a shift
-swap that cost functional setup and swaps to SL the cells of input paths
-under 50 ps, for flat timing's later budget reference. The stage's sessions
-ran at commits 3736040, a0c6f70 and f0bf77b; `make top-eco-stage` at
-f0bf77b runs the same steps in the same order.
-
-On that database (run tincal_rdu-eco-4):
-
-- Sign-off run tincal_rdu-signoff-15 (commit f0bf77b): 28 checks pass,
-  among them slack (setup +7.2 ps at SS, every hold in both modes),
-  electrical (no slew or load pin over its limit), clocks, routing, DRC,
-  LVS, static drop, equivalence with the RTL, gate-level simulation and
-  mutants; it ends SIGNOFF FAIL only because the pending list still held
-  the electrical row, which nothing failed under, and open on record. Run
-  tincal_rdu-signoff-16 then ran with the pending list cleared of those
-  rows and `--record` (commit a08bc22): **SIGNOFF PASS tincal_rdu, 29
-  checks**, its figures recorded in `runs/signoff.csv`.
-- The project's checks on the same database: flat timing passes in both
-  modes at both corners (func SS setup +7.2 ps, hold at least +1.4 ps;
-  -18.6 ps before the guard session, run tincal_rdu-eco-3); the scan shift
-  of all 17 chains, SLVT share (top 17.2%, block 19.4%), padding and
-  reserved tracks pass. Still missing then: `core_clk` skew over both
-  levels 113.7 ps against 100 ps (insertion 503.5 ps), 11 clock trunk
-  segments of the top below M6, and the region fill (23.7% of the north
-  strip).
-
-The clock skew was then closed by threshold twins on the same routed
-wires (run tincal_rdu-eco-5, commit 16d2e5b, record
-`runs/tincal_rdu-eco-5.rst`). The guard session now balances the clock:
-partitions 1 to 3, whose pins arrived about 17 ps after partition 0's on
-the routed wires, get buffers of their own pin chains swapped to SL until
-each pin is within 3 ps of the earliest, and the 17 entry gates of the
-result FIFOs whose registers arrive earliest go from L to R. The
-partitions' earlier clock brought the flat check's scan-enable reference
-about 8 ps earlier (shift hold -6.9 ps at SS on 18 FIFO registers of
-partition 2), so a new last session, in the shift mode with `scan_en` free
-as the flat check has it, speeds up those registers' gates and leaf
-buffers (11 cells to SL). On that database:
-
-- `make clock-insertion` passes: insertion 486.1 ps, skew 89.4 ps
-  (earliest sink 396.7 ps, latest 486.1 ps).
-- `make flat-timing` passes: func SS setup +7.2 ps, func FF hold +3.8 ps,
-  shift SS hold +8.3 ps, shift FF hold +2.6 ps.
-- Sign-off run tincal_rdu-signoff-18: **SIGNOFF PASS tincal_rdu, 30
-  checks** (setup +7.2 ps at SS, hold +3.8 ps at FF in both modes, port
-  skew 41.5 ps against 47.15 ps); run tincal_rdu-signoff-19 repeated it
-  with `--record`.
-- `make vt-share`, `make scan-shift-top`, `make top-check-padding`,
-  `make top-check-tracks` and `make utilization` pass; `make
-  top-check-trunk` still reads 11 segments.
+both levels before the top was signed off; `doc/release-1.0.rst` gives
+its state.
 
 ## Targets and results
 
@@ -153,7 +63,8 @@ views. Bold marks a miss.
 | --- | --- | --- | --- |
 | BF16 elements per cycle | at least 16 | 16.0 | testbench `workload`, rdu_partition-signoff-6 |
 | FP32 elements per cycle | at least 8 | 8.0 | testbench `workload`, rdu_partition-signoff-6 |
-| Testbench runs on RTL | all pass | 12 of 12 and 2 extra (`readout_rate`, `readout_reset`) at the top | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
+| Testbench runs on RTL | all pass | 12 of 12 and 2 extra (`readout_rate`, `readout_reset`) at the top; with the ECO patch 12 of 12 and 3 extra (`fab_reset_status` too) | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since), CI run of commit 11eeb56 (ECO) |
+| Status copies after a fabric reset | 0 until a copy at most 12 `fab_clk` cycles later | RTL with the ECO patch: first copy 9 cycles after the release at most, `BUSY` 0 in 30 of 30 reads; frozen RTL: **139 errors**; layout with the ECO: **not run** | `fab_reset_status` in status-eco-rtl-1 |
 | Line and branch coverage | 90% | partition 99.6% / 99.1%, top 99.8% / 99.6% | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Mutants caught | 85% all, 70% control | partition 96.7% / 90.0%, top 100% / 95.0%; survivors listed | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | rdu_partition-signoff-6 |
@@ -195,24 +106,28 @@ Each miss below has its row in `signoff/pending` with the same figure.
 | Top region fill | strip 23.7%, column 43.3% against about half (databases of tincal_rdu-eco-4 and -eco-5) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
+| Status acknowledge ECO on the layout | not run | the rebuild of the frozen top's final database (run make-signoff-4) had not reached it | the gate swap alone, on the rebuilt placed and globally routed databases |
 | Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
 
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls after
 `scripts/install.sh`. It runs the reference model's tests, the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels,
+command's lock, design, bench, coverage and mutant checks on both levels
+and on the ECO's patched copy,
 the partition's flow through global placement with the flow and floorplan
 checks and `signoff run --early`, and the top's synthesis with `signoff run
 --early` on its netlist. It ends with a line `ci: N passed, M failed`.
 
 | Command | What it does |
 | --- | --- |
-| `make signoff` | both levels from the RTL to GDS, both sign-off runs and every project check below, each step's verdict in `build/signoff_steps` |
+| `make signoff` | both levels from the RTL to GDS, the status acknowledge ECO, the sign-off runs of the partition, the frozen top and the ECO, and every project check below on the ECO's results, each step's verdict in `build/signoff_steps` |
 | `make partition-finish`, `make partition-views` | the partition to GDS, and its LEF, Liberty (one corner a session), netlist, GDS and SPEF for the top |
 | `make partition-eco` | timing ECO on the routed partition, then its final report and GDS |
 | `make top-finish` | the top to GDS on the partition's views, with the timing ECO between the route and the final report (`top-do-STEP` restarts one step) |
 | `TOP_GATE_CLONE_SPAN`, `TOP_INPUT_REGISTER_MARGIN`, `TOP_LEAF_SLEW_TARGET`, `TOP_CLOCK_TRIM`, `TRUNK_PIN_MARGIN` | top flow options (`flow/tincal_rdu/config.mk`): clock gates cloned by the spread of their registers (25 um, on since run tincal_rdu-route-13; trial tincal_rdu-trial-2), the ingress and result input registers delayed to the top's mean arrival less 10 ps (on since route-13), registers of a long ungated clock leaf moved to a nearby leaf (60 ps, on since route-13), the clock tails brought towards the mean (off; run tincal_rdu-trial-4 moved the latest later), and the trunk pass's pin windows (0.8 um; run tincal_rdu-trial-3) |
+| `make top-status-eco` | the status acknowledge ECO: `top-status-eco-source` patches a copy of the RTL and testbench with `eco/status_ack.patch` in `build/eco_status/source`, `top-status-eco-synth` synthesizes it, and `top-status-eco-layout` swaps the gate in the frozen top's final database (flow variant `eco_status`) and writes its final report and GDS |
+| `make top-status-eco-signoff`, `make status-eco-CHECK` | the ECO's sign-off run (`signoff/tincal_rdu_eco.toml`), and a project check on the ECO's database, netlist or RTL, such as `status-eco-flat-timing` or `status-eco-four-state` |
 | `make top-eco` | the top's timing ECO alone on its routed database (threshold swaps that move no cell and no wire, `flow/tincal_rdu/eco_vt.tcl`), then its final report and GDS |
 | `make top-eco-reroute` | a trial ECO that routes every signal net again (run tincal_rdu-eco-1 made timing worse; not part of `make signoff`) |
 | `make top-route-trial`, `make top-finish-trial` | the top's trial route from its clock tree, with the global route's congestion allowed, then its GDS |
@@ -222,7 +137,7 @@ checks and `signoff run --early`, and the top's synthesis with `signoff run
 | `make vt-share`, `make utilization` | SLVT share and fill of each level and top region |
 | `make partition-check-trunk`, `make partition-check-padding`, `make top-check-trunk`, `make top-check-padding`, `make top-check-tracks` | the manufacturability figures |
 | `make scan-shift-partition`, `make scan-shift-top`, `make four-state` | scan shift through every chain, and the four-state simulation |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their read-back against the sign-off runs |
+| `make handoff`, `make handoff-check` | the hand-off views of the partition and of the top after the ECO in `build/handoff`, and their read-back against the sign-off runs |
 | `make ci` | the checks above |
 
 Builds go to `build/`, which may be a link to a cache folder. Every result
