@@ -638,3 +638,13 @@ folder under the run's name.
      - 0
      - 0 (deck)
      - 16 of 17 steps pass; top trunk 11 segments below M6; flat timing and clock insertion (89.4 ps) pass; databases equal route-14 and eco-5
+   * - status-eco-rtl-1
+     - top
+     - 311f178
+     - RTL and synthesis of the status acknowledge ECO; the gate swap alone on the rebuilt placed and routed-globally databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fab_reset_status fails on the frozen RTL (139 errors) and passes on the patched copy; bench, coverage and mutants pass; layout step not run
