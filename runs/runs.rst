@@ -648,3 +648,13 @@ folder under the run's name.
      - n/a
      - n/a
      - fab_reset_status fails on the frozen RTL (139 errors) and passes on the patched copy; bench, coverage and mutants pass; layout step not run
+   * - make-signoff-4
+     - both
+     - 1b24ec7
+     - make signoff from an empty build folder on a new machine, stopped in the top's timing ECO stage
+     - +15.4 (partition)
+     - 0
+     - +5.7 (partition FF)
+     - 0
+     - 0 (partition deck); top detailed route 0
+     - partition SIGNOFF PASS as signoff-6; top 5_route.odb equals route-14's; final database not reached

@@ -25,7 +25,9 @@ hand-off.
   of run tincal_rdu-eco-5 (runs tincal_rdu-signoff-18 and -19). Flat
   timing and `core_clk` insertion and skew over both levels pass (skew
   89.4 ps against 100 ps). `make signoff` from an empty build folder
-  rebuilds both levels byte for byte (run make-signoff-3).
+  rebuilds both levels byte for byte (run make-signoff-3; run
+  make-signoff-4 repeated it on a new machine up to the top's routed
+  database).
 - The ECO mends the status copies after a fabric reset alone. In the
   frozen RTL the fabric side kept its status acknowledge at 0 in reset
   and took, after the release, the snapshot that the core side had held
@@ -106,7 +108,7 @@ Each miss below has its row in `signoff/pending` with the same figure.
 | Top region fill | strip 23.7%, column 43.3% against about half (databases of tincal_rdu-eco-4 and -eco-5) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
-| Status acknowledge ECO on the layout | not run | the rebuild of the frozen top's final database (run make-signoff-4) had not reached it | the gate swap alone, on the rebuilt placed and globally routed databases |
+| Status acknowledge ECO on the layout | not run | the rebuild of the frozen top's final database (run make-signoff-4) was stopped in the timing ECO stage | the gate swap alone, on the rebuilt placed and globally routed databases; a trial on the rebuilt routed database, killed for memory in its detailed route |
 | Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
 
 ## Running it
