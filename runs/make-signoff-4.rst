@@ -5,8 +5,9 @@ make-signoff-4: rebuild of the frozen design on a new machine (stopped)
 the repository at commit 1b24ec7 with an empty build folder, started at
 14:59 UTC, to rebuild the frozen top's final database for the status
 acknowledge ECO. The machine was new, so no earlier build was at hand.
-The run was stopped at about 21:00 UTC, in the routed step of the top's
-timing ECO stage, when the work ended, before the top's final database.
+The run was stopped at about 20:40 UTC, in the routed step of the top's
+timing ECO stage (its detailed route at 40% of the first pass), before
+the top's final database.
 
 Step verdicts of the script (start times in UTC)::
 
