@@ -5,7 +5,7 @@ make-signoff-4: rebuild of the frozen design on a new machine (stopped)
 the repository at commit 1b24ec7 with an empty build folder, started at
 14:59 UTC, to rebuild the frozen top's final database for the status
 acknowledge ECO. The machine was new, so no earlier build was at hand.
-The run was stopped at about 20:40 UTC, in the routed step of the top's
+The run was stopped at about 20:35 UTC, in the routed step of the top's
 timing ECO stage (its detailed route at 40% of the first pass), before
 the top's final database.
 
