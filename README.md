@@ -66,7 +66,7 @@ views. Bold marks a miss.
 | BF16 elements per cycle | at least 16 | 16.0 | testbench `workload`, rdu_partition-signoff-6 |
 | FP32 elements per cycle | at least 8 | 8.0 | testbench `workload`, rdu_partition-signoff-6 |
 | Testbench runs on RTL | all pass | 12 of 12 and 2 extra (`readout_rate`, `readout_reset`) at the top; with the ECO patch 12 of 12 and 3 extra (`fab_reset_status` too) | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since), CI run of commit 11eeb56 (ECO) |
-| Status copies after a fabric reset | 0 until a copy at most 12 `fab_clk` cycles later | RTL with the ECO patch: first copy 9 cycles after the release at most, `BUSY` 0 in 30 of 30 reads; frozen RTL: **139 errors**; layout with the ECO: **not run** | `fab_reset_status` in status-eco-rtl-1 |
+| Status copies after a fabric reset | 0 until a copy at most 12 `fab_clk` cycles later | RTL with the ECO patch: first copy 9 cycles after the release at most, `BUSY` 0 in 30 of 30 reads; frozen RTL: **139 errors**; layout with the ECO: **not run** | `fab_reset_status` in status-eco-rtl-1 (commit 311f178) |
 | Line and branch coverage | 90% | partition 99.6% / 99.1%, top 99.8% / 99.6% | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Mutants caught | 85% all, 70% control | partition 96.7% / 90.0%, top 100% / 95.0%; survivors listed | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | rdu_partition-signoff-6 |
