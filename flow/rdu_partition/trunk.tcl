@@ -1,6 +1,7 @@
 # Partition clock trunk routes
 set trunk_script [file normalize [info script]]
 source [file join [file dirname $trunk_script] setup.tcl]
+source [file join [file dirname $trunk_script] .. lib wires.tcl]
 
 # Return the trunk nets of a clock port
 # A trunk net drives only buffers, inverters and clock gates, as in the trunk check.
@@ -83,81 +84,6 @@ proc boxes_outside { die windows } {
     lappend boxes [list [lindex $span 0] $strip_low [lindex $span 1] [$die yMax]]
   }
   return $boxes
-}
-
-# Write the wires of nets as a script that encodes them again as FIXED wires
-# The decoder gives no patch corners, so they are read from the raw entries
-# of the wire, in order (raw opcode 14 is a patch).
-proc write_fixed_wires { nets file_name } {
-  set channel [open $file_name w]
-  puts $channel "# Clock trunk wires, routed alone"
-  puts $channel {set block [ord::get_db_block]}
-  puts $channel {set tech [ord::get_db_tech]}
-  puts $channel {set encoder [odb::dbWireEncoder]}
-  set decoder [odb::dbWireDecoder]
-  foreach net $nets {
-    set wire [$net getWire]
-    if { $wire == "NULL" } {
-      error "trunk net [$net getName] has no wire"
-    }
-    set patches {}
-    for { set index 0 } { $index < [$wire length] } { incr index } {
-      if { ([$wire getOpcode $index] & 0x1f) == 14 } {
-        lappend patches [list [$wire getData $index] [$wire getData [expr { $index + 1 }]] \
-          [$wire getData [expr { $index + 2 }]] [$wire getData [expr { $index + 3 }]]]
-        incr index 3
-      }
-    }
-    puts $channel ""
-    puts $channel [list set net [$net getName]]
-    puts $channel {set old_wire [[$block findNet $net] getWire]}
-    puts $channel {if { $old_wire != "NULL" } { odb::dbWire_destroy $old_wire }}
-    puts $channel {$encoder begin [odb::dbWire_create [$block findNet $net]]}
-    $decoder begin $wire
-    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-      if { $opcode == $odb::dbWireDecoder_PATH } {
-        set path [list \$encoder newPath "\[\$tech findLayer [[$decoder getLayer] getName]\]" FIXED]
-      } elseif { $opcode == $odb::dbWireDecoder_JUNCTION } {
-        set path [list \$encoder newPath [$decoder getJunctionValue] FIXED]
-      } elseif { $opcode == $odb::dbWireDecoder_RULE } {
-        set rule [$decoder getRule]
-        lappend path "\[\[\$block findNonDefaultRule [[$rule getNonDefaultRule] getName]\]\
-          getLayerRule \[\$tech findLayer [[$rule getLayer] getName]\]\]"
-        continue
-      } else {
-        if { [info exists path] } {
-          puts $channel [join $path]
-          unset path
-        }
-        if { $opcode == $odb::dbWireDecoder_POINT } {
-          puts $channel "\$encoder addPoint [lrange [$decoder getPoint] 0 1]"
-        } elseif { $opcode == $odb::dbWireDecoder_POINT_EXT } {
-          puts $channel "\$encoder addPoint [$decoder getPoint_ext]"
-        } elseif { $opcode == $odb::dbWireDecoder_TECH_VIA } {
-          puts $channel "\$encoder addTechVia \[\$tech findVia [[$decoder getTechVia] getName]\]"
-        } elseif { $opcode == $odb::dbWireDecoder_VIA } {
-          puts $channel "\$encoder addVia \[\$block findVia [[$decoder getVia] getName]\]"
-        } elseif { $opcode == $odb::dbWireDecoder_RECT } {
-          set patches [lassign $patches patch]
-          puts $channel "\$encoder addRect $patch"
-        } elseif { $opcode == $odb::dbWireDecoder_ITERM } {
-          set iterm [$decoder getITerm]
-          puts $channel "\$encoder addITerm\
-            \[\[\$block findInst [list [[$iterm getInst] getName]]\] findITerm [[$iterm getMTerm] getName]\]"
-        } elseif { $opcode == $odb::dbWireDecoder_BTERM } {
-          puts $channel "\$encoder addBTerm \[\$block findBTerm [list [[$decoder getBTerm] getName]]\]"
-        } else {
-          error "unexpected wire entry $opcode in [$net getName]"
-        }
-      }
-    }
-    if { [info exists path] } {
-      puts $channel [join $path]
-      unset path
-    }
-    puts $channel {$encoder end}
-  }
-  close $channel
 }
 
 # Return the trunk segments below a layer that lie beyond their pins' reach
@@ -288,7 +214,7 @@ if { [info exists ::env(TRUNK_ROUTE_DB)] } {
       [expr { $y1 / $dbu }] [expr { $x2 / $dbu }] [expr { $y2 / $dbu }]]
   }
   puts "Trunk segments below $::env(TRUNK_LAYER) beyond pin access: [llength $low]"
-  write_fixed_wires $trunk_nets $::env(TRUNK_WIRES)
+  write_wires $trunk_nets $::env(TRUNK_WIRES) FIXED
   exit
 }
 

@@ -139,6 +139,32 @@ foreach net [lsort -unique $nets] {
   puts "ECO status: [$net getName] routed again"
 }
 
+# Keep every clock wire as it is
+# The detailed router rips up and routes again the nets around a violation,
+# clock nets among them, which can move a trunk below its layers. Every
+# clock net is encoded again with FIXED wires, which the router keeps, for
+# the route, and given back its own wire types after it. The session fails
+# if a clock wire has changed.
+source [file join [file dirname [info script]] .. lib wires.tcl]
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" } {
+    if { $net in $nets } {
+      error "ECO status: [$net getName] is a clock net"
+    }
+    lappend clock_nets $net
+  }
+}
+if { [llength $clock_nets] == 0 } {
+  error "ECO status: no routed clock net"
+}
+set wire_dir [file join $::env(OBJECTS_DIR) eco_status]
+file mkdir $wire_dir
+write_wires $clock_nets [file join $wire_dir clock_wires.tcl] keep
+write_wires $clock_nets [file join $wire_dir clock_fixed.tcl] FIXED
+source [file join $wire_dir clock_fixed.tcl]
+puts "ECO status: wires of [llength $clock_nets] clock nets fixed for the detailed route"
+
 set report [file join $::env(REPORTS_DIR) 6_0_eco_status_drc.rpt]
 detailed_route -output_drc $report -verbose 1
 set violations 0
@@ -151,6 +177,20 @@ puts "ECO status: $violations violations left by the detailed router"
 if { ![design_is_routed] } {
   error "ECO status: the design has unrouted nets"
 }
+
+# The clock wires after the route, against those before it
+write_wires $clock_nets [file join $wire_dir clock_routed.tcl] FIXED
+set texts {}
+foreach name { clock_fixed.tcl clock_routed.tcl } {
+  set channel [open [file join $wire_dir $name]]
+  lappend texts [read $channel]
+  close $channel
+}
+if { [lindex $texts 0] ne [lindex $texts 1] } {
+  error "ECO status: the detailed router changed clock wires ([file join $wire_dir clock_fixed.tcl] against clock_routed.tcl)"
+}
+source [file join $wire_dir clock_wires.tcl]
+puts "ECO status: the wires of [llength $clock_nets] clock nets are unchanged and have their own wire types again"
 
 global_connect
 check_placement -verbose
