@@ -658,3 +658,23 @@ folder under the run's name.
      - 0
      - 0 (partition deck); top detailed route 0
      - partition SIGNOFF PASS as signoff-6; top 5_route.odb equals route-14's; final database not reached
+   * - tincal_rdu-status-eco-1
+     - tincal_rdu
+     - c3b249d, then 511afa0
+     - status acknowledge ECO on the frozen top's final database: gate swap, four nets routed again, final report and GDS
+     - +7.2
+     - 0
+     - +3.8 (func FF)
+     - 0
+     - 0 (router)
+     - 185,536 cells; first attempt rerouted 8 clock nets (trunk 20 segments below M6); second with every clock wire fixed: trunk 11, flat timing and clock insertion (89.4 ps) pass, as on eco-5
+   * - tincal_rdu-signoff-20
+     - tincal_rdu
+     - 511afa0
+     - sign-off run of the ECO's database with --record, cut off in drc by a machine shutdown, no verdict
+     - +7.2
+     - 0
+     - +3.8 (func and shift FF)
+     - 0
+     - not reached
+     - 27 groups pass up to mutants; runs/signoff.csv rows of tincal_rdu_eco written

@@ -16,8 +16,9 @@ AHB-Lite registers).
 
 The design is the frozen design with the status acknowledge ECO
 (`eco/status_ack.patch`, `flow/tincal_rdu/eco_status.tcl`). The ECO is
-done on RTL but not yet on the layout, so the block is not ready for
-hand-off.
+done on RTL and on the layout, and the project's checks on its result
+pass, but its sign-off run was cut off before its verdict, so the block
+is not yet ready for hand-off.
 
 - The frozen design is signed off at both levels: **SIGNOFF PASS
   rdu_partition** (run rdu_partition-signoff-6) and **SIGNOFF PASS
@@ -27,7 +28,7 @@ hand-off.
   89.4 ps against 100 ps). `make signoff` from an empty build folder
   rebuilds both levels byte for byte (run make-signoff-3; run
   make-signoff-4 repeated it on a new machine up to the top's routed
-  database).
+  database, and its saved stages then gave eco-5's final database).
 - The ECO mends the status copies after a fabric reset alone. In the
   frozen RTL the fabric side kept its status acknowledge at 0 in reset
   and took, after the release, the snapshot that the core side had held
@@ -37,11 +38,16 @@ hand-off.
   testbench (12 runs and 3 extra, among them the new `fab_reset_status`,
   which fails on the frozen RTL with 139 errors), coverage and mutants
   (CI run of commit 11eeb56).
-  The ECO's layout step (`make top-status-eco-layout`), its sign-off run
-  and the project's checks on its results have not run yet, so the routed
-  top is still the frozen design, which has the fault. The gate swap was
-  checked on the rebuilt top's placed and globally routed databases only
-  (record `runs/status-eco-rtl-1.rst`).
+- On the layout the ECO is one gate swap (`AND2x2` to `NAND2x1`, of the
+  same width) and four short signal nets routed again, with every clock
+  wire held fixed through the detailed route (run
+  tincal_rdu-status-eco-1): 0 router violations, and flat timing, clock
+  insertion and skew (89.4 ps), the trunk, padding, track, threshold,
+  fill and scan-shift checks read the frozen top's figures. Its sign-off
+  run (`make top-status-eco-signoff`, run tincal_rdu-signoff-20) passed
+  27 groups, through the bench on the final netlist and the mutants, and
+  was cut off in its DRC group by a machine shutdown; the rebuild on the
+  new machine is run make-signoff-5.
 - Still open: 11 clock trunk segments of the top below M6, the top's
   region fill, the partition's hand-off read-back (1.3 ps), the test-mode
   reset pulse (DR-13) and the surviving mutants (see "Open items").
@@ -59,14 +65,15 @@ database of run tincal_rdu-route-14 with the ECO of run tincal_rdu-eco-5
 (commit 16d2e5b; the ECO of run tincal_rdu-eco-4 with the clock balance
 and scan sessions), its sign-off runs and the project's checks on it, each
 named in the last column; the hand-off read-back is of the release's
-views. Bold marks a miss.
+views. The project's checks on the status acknowledge ECO's database (run
+tincal_rdu-status-eco-1) read the same figures. Bold marks a miss.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | BF16 elements per cycle | at least 16 | 16.0 | testbench `workload`, rdu_partition-signoff-6 |
 | FP32 elements per cycle | at least 8 | 8.0 | testbench `workload`, rdu_partition-signoff-6 |
 | Testbench runs on RTL | all pass | 12 of 12 and 2 extra (`readout_rate`, `readout_reset`) at the top; with the ECO patch 12 of 12 and 3 extra (`fab_reset_status` too) | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since), CI run of commit 11eeb56 (ECO) |
-| Status copies after a fabric reset | 0 until a copy at most 12 `fab_clk` cycles later | RTL with the ECO patch: first copy 9 cycles after the release at most, `BUSY` 0 in 30 of 30 reads; frozen RTL: **139 errors**; layout with the ECO: **not run** | `fab_reset_status` in status-eco-rtl-1 (commit 311f178) |
+| Status copies after a fabric reset | 0 until a copy at most 12 `fab_clk` cycles later | RTL with the ECO patch: first copy 9 cycles after the release at most, `BUSY` 0 in 30 of 30 reads; frozen RTL: **139 errors**; the ECO's final netlist: bench passes (gatesim group, a run without verdict) | `fab_reset_status` in status-eco-rtl-1 (commit 311f178); tincal_rdu-signoff-20 (511afa0) |
 | Line and branch coverage | 90% | partition 99.6% / 99.1%, top 99.8% / 99.6% | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Mutants caught | 85% all, 70% control | partition 96.7% / 90.0%, top 100% / 95.0%; survivors listed | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | rdu_partition-signoff-6 |
@@ -108,7 +115,7 @@ Each miss below has its row in `signoff/pending` with the same figure.
 | Top region fill | strip 23.7%, column 43.3% against about half (databases of tincal_rdu-eco-4 and -eco-5) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
-| Status acknowledge ECO on the layout | not run | the rebuild of the frozen top's final database (run make-signoff-4) was stopped in the timing ECO stage | the gate swap alone, on the rebuilt placed and globally routed databases; a trial on the rebuilt routed database, killed for memory in its detailed route |
+| Sign-off of the status acknowledge ECO | no verdict: 27 groups pass, DRC group cut off | the machine was shut down during the run (tincal_rdu-signoff-20), and the build folder was lost with it | the layout step and the project's checks done (tincal_rdu-status-eco-1); the rebuild is run make-signoff-5 |
 | Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
 
 ## Running it
