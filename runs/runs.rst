@@ -678,3 +678,13 @@ folder under the run's name.
      - 0
      - not reached
      - 27 groups pass up to mutants; runs/signoff.csv rows of tincal_rdu_eco written
+   * - make-signoff-5
+     - both
+     - 12719bf
+     - the steps of make signoff on a new machine with an empty build folder, stopped in the top's detailed route
+     - +15.4 (partition)
+     - 0
+     - +5.7 (partition FF)
+     - 0
+     - 0 (partition deck); top 2,012 after the second pass
+     - partition SIGNOFF PASS as signoff-6; top netlist, trunk pass (10) and first two route passes as route-14's; no final database

@@ -46,8 +46,10 @@ is not yet ready for hand-off.
   fill and scan-shift checks read the frozen top's figures. Its sign-off
   run (`make top-status-eco-signoff`, run tincal_rdu-signoff-20) passed
   27 groups, through the bench on the final netlist and the mutants, and
-  was cut off in its DRC group by a machine shutdown; the rebuild on the
-  new machine is run make-signoff-5.
+  was cut off in its DRC group by a machine shutdown. On the new machine,
+  run make-signoff-5 rebuilt the partition (SIGNOFF PASS, the figures of
+  rdu_partition-signoff-6) and the top into its detailed route, where it
+  was stopped; the ECO's sign-off run is still to be repeated.
 - Still open: 11 clock trunk segments of the top below M6, the top's
   region fill, the partition's hand-off read-back (1.3 ps), the test-mode
   reset pulse (DR-13) and the surviving mutants (see "Open items").
@@ -115,7 +117,7 @@ Each miss below has its row in `signoff/pending` with the same figure.
 | Top region fill | strip 23.7%, column 43.3% against about half (databases of tincal_rdu-eco-4 and -eco-5) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
-| Sign-off of the status acknowledge ECO | no verdict: 27 groups pass, DRC group cut off | the machine was shut down during the run (tincal_rdu-signoff-20), and the build folder was lost with it | the layout step and the project's checks done (tincal_rdu-status-eco-1); the rebuild is run make-signoff-5 |
+| Sign-off of the status acknowledge ECO | no verdict: 27 groups pass, DRC group cut off | the machine was shut down during the run (tincal_rdu-signoff-20), and the build folder was lost with it | the layout step and the project's checks done (tincal_rdu-status-eco-1); the rebuild (make-signoff-5) stopped in the top's detailed route |
 | Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
 
 ## Running it
