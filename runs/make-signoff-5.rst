@@ -22,6 +22,7 @@ Step times::
   01:42  partition-signoff: SIGNOFF PASS rdu_partition
   03:39  top global route saved (5_1_grt.odb)
   04:13  top trunk pass done, detailed route started
+  05:48  top detailed route killed for memory
 
 Partition
 ---------
@@ -41,7 +42,9 @@ Top
 - detailed route: 19,381 violations after the first pass and 2,012
   after the second, as in route-14.
 
-The run was stopped at about 06:05, in the top's detailed route, to end
-the session; the top's final database and the ECO's were not reached.
-The saved stages up to the global route and the trunk pass stand in the
-build folder.
+The top's detailed route ended at 05:48, 60% into its third pass (2 h 8
+min in): the kernel killed it for memory (openroad at 25 GB resident)
+six minutes after the CI run of commit 95f1586 started beside it. The
+top's final database and the ECO's were not reached. The saved stages up
+to the global route and the trunk pass stand in the build folder; run
+make-signoff-6 resumes from them.

@@ -681,7 +681,7 @@ folder under the run's name.
    * - make-signoff-5
      - both
      - 12719bf
-     - the steps of make signoff on a new machine with an empty build folder, stopped in the top's detailed route
+     - the steps of make signoff on a new machine with an empty build folder; the top's detailed route killed for memory in its third pass
      - +15.4 (partition)
      - 0
      - +5.7 (partition FF)
