@@ -688,3 +688,23 @@ folder under the run's name.
      - 0
      - 0 (partition deck); top 2,012 after the second pass
      - partition SIGNOFF PASS as signoff-6; top netlist, trunk pass (10) and first two route passes as route-14's; no final database
+   * - make-signoff-6
+     - tincal_rdu
+     - 95f1586
+     - the steps of make signoff resumed from make-signoff-5's global route: the top to its final database, the status acknowledge ECO and its sign-off run
+     - +7.2
+     - 0
+     - +3.8 (func and shift FF)
+     - 0
+     - 0 (router, top and ECO)
+     - 5_route.odb, 6_0_eco_route.odb and 6_1_fill.odb equal route-14's and eco-5's; status ECO 14 then 0 router violations, 2548 clock nets unchanged
+   * - tincal_rdu-signoff-21
+     - tincal_rdu
+     - 95f1586
+     - sign-off run of the status acknowledge ECO's final database (make-signoff-6): SIGNOFF PASS, 31 passed
+     - +7.2
+     - 0
+     - +3.8 (func and shift FF)
+     - 0
+     - 0 (deck, 185 of 924 windows)
+     - 351.0 mW; every figure as tincal_rdu-signoff-20's

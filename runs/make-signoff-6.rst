@@ -1,0 +1,73 @@
+make-signoff-6: the top and the status acknowledge ECO finished from run make-signoff-5's saved stages
+==========================================================================================================
+
+Run make-signoff-5 left the partition's results and views (SIGNOFF PASS
+rdu_partition) and the top's stages up to the global route in the build
+folder, on the same machine. This run finishes the steps of ``make
+signoff`` from there, at commit 95f1586 (the flow, RTL and constraints of
+commit 12719bf, at which the stages were made), from a driver outside the
+repository, eight threads: ``make top-finish``, ``make top-status-eco``,
+then ``make top-status-eco-signoff``. The checkout was new, so the saved
+files were dated after it in their own order, which makes ``make`` start
+from the first stage without a result: the top's detailed route. Times
+are UTC. No other run shared the machine until the sign-off run.
+
+Step times::
+
+  06:38  top-finish: trunk pass from 5_1_grt.odb
+  07:13  detailed route started
+  09:12  detailed route ended: 19,381, 2,012, 1,117, 78, 6, 6, then 0 violations
+  09:13  5_route.odb; timing ECO stage
+  10:17  ECO stage's routed step ended (1,462, 39, 13, then 0 violations)
+  10:27  final report; GDS to 10:34
+  10:34  top-status-eco
+  11:46  status ECO's detailed route ended; final report and GDS
+  11:51  top-status-eco-signoff (run tincal_rdu-signoff-21)
+  12:38  SIGNOFF PASS tincal_rdu_eco: 31 passed
+
+Top
+---
+
+- trunk pass: 10 trunk segments below M6 beyond pin access, as in
+  route-14's trunk pass;
+- detailed route 1 h 59 min (2 h 34 min with the trunk pass, peak 25.5
+  GB);
+- ``5_route.odb`` has route-14's MD5 (``b0c0ac20...``);
+- the ECO stage's ``6_0_eco_route.odb`` (``da28cf6f...``) and
+  ``6_1_fill.odb`` (``bed240cc...``) are run tincal_rdu-eco-5's files, so
+  the frozen top's final database is the signed-off one.
+
+Status acknowledge ECO
+----------------------
+
+``make top-status-eco``: the patched copy of the RTL synthesized (10:34
+to 10:37), then the layout step on the frozen top's final database::
+
+  ECO status: _3033_ is now NAND2x1_ASAP7_75t_R, B on _0508_
+  ECO status: wires of 2548 clock nets fixed for the detailed route
+  ECO status: 0 violations left by the detailed router
+  ECO status: the wires of 2548 clock nets are unchanged and have their own wire types again
+
+The same swap and nets as attempt 2 of run tincal_rdu-status-eco-1; the
+detailed route read 14, then 0 violations, in two passes (about 63
+minutes here, peak 25.7 GB). The ECO's ``6_1_fill.odb`` has MD5
+``7490efdd...``; attempt 2's was not recorded, so the project's checks of
+run tincal_rdu-status-eco-1 are not repeated on this file, and the
+sign-off run's figures (run tincal_rdu-signoff-21) are the ones compared:
+they equal run tincal_rdu-signoff-20's.
+
+Sign-off
+--------
+
+``make top-status-eco-signoff``: SIGNOFF PASS tincal_rdu_eco, 31 passed,
+not applicable antenna, rebuilt and faults (run tincal_rdu-signoff-21).
+
+Not run
+-------
+
+- the frozen top's own sign-off run (its database is that of runs
+  tincal_rdu-signoff-18 and -19, by MD5);
+- the project's checks of ``make signoff`` on the ECO's database
+  (``make status-eco-*``), which run tincal_rdu-status-eco-1 made on
+  attempt 2's database;
+- ``make handoff`` and ``make handoff-check`` on the ECO's database.

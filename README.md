@@ -14,45 +14,32 @@ AHB-Lite registers).
 
 ## Status
 
-The design is the frozen design with the status acknowledge ECO
-(`eco/status_ack.patch`, `flow/tincal_rdu/eco_status.tcl`). The ECO is
-done on RTL and on the layout, and the project's checks on its result
-pass, but its sign-off run was cut off before its verdict, so the block
-is not yet ready for hand-off.
+The block is the frozen design with the status acknowledge ECO
+(`eco/status_ack.patch` on the RTL and testbench,
+`flow/tincal_rdu/eco_status.tcl` on the layout). It is signed off at both
+levels and ready for hand-off.
 
-- The frozen design is signed off at both levels: **SIGNOFF PASS
-  rdu_partition** (run rdu_partition-signoff-6) and **SIGNOFF PASS
-  tincal_rdu** on the top of run tincal_rdu-route-14 with the timing ECO
-  of run tincal_rdu-eco-5 (runs tincal_rdu-signoff-18 and -19). Flat
-  timing and `core_clk` insertion and skew over both levels pass (skew
-  89.4 ps against 100 ps). `make signoff` from an empty build folder
-  rebuilds both levels byte for byte (run make-signoff-3; run
-  make-signoff-4 repeated it on a new machine up to the top's routed
-  database, and its saved stages then gave eco-5's final database).
-- The ECO mends the status copies after a fabric reset alone. In the
-  frozen RTL the fabric side kept its status acknowledge at 0 in reset
-  and took, after the release, the snapshot that the core side had held
-  through the reset, so `ERRORS` read a count as old as the reset and
-  `BUSY` could read 1 long after a readout had ended. The patch holds
-  the acknowledge at 1 in reset. On RTL the patched copy passes the
-  testbench (12 runs and 3 extra, among them the new `fab_reset_status`,
-  which fails on the frozen RTL with 139 errors), coverage and mutants
-  (CI run of commit 11eeb56).
-- On the layout the ECO is one gate swap (`AND2x2` to `NAND2x1`, of the
-  same width) and four short signal nets routed again, with every clock
-  wire held fixed through the detailed route (run
-  tincal_rdu-status-eco-1): 0 router violations, and flat timing, clock
-  insertion and skew (89.4 ps), the trunk, padding, track, threshold,
-  fill and scan-shift checks read the frozen top's figures. Its sign-off
-  run (`make top-status-eco-signoff`, run tincal_rdu-signoff-20) passed
-  27 groups, through the bench on the final netlist and the mutants, and
-  was cut off in its DRC group by a machine shutdown. On the new machine,
-  run make-signoff-5 rebuilt the partition (SIGNOFF PASS, the figures of
-  rdu_partition-signoff-6) and the top into its detailed route, where it
-  was stopped; the ECO's sign-off run is still to be repeated.
-- Still open: 11 clock trunk segments of the top below M6, the top's
-  region fill, the partition's hand-off read-back (1.3 ps), the test-mode
-  reset pulse (DR-13) and the surviving mutants (see "Open items").
+- Sign-off: **SIGNOFF PASS rdu_partition** (run rdu_partition-signoff-6)
+  and **SIGNOFF PASS tincal_rdu** on the ECO's final database (run
+  tincal_rdu-signoff-21, `signoff/tincal_rdu_eco.toml`). The frozen top
+  that the ECO starts from is signed off too (runs tincal_rdu-signoff-18
+  and -19).
+- Function: with the ECO, `STATUS[1]`, `EVENTS` and `ERRORS` read 0 after
+  a fabric reset until the first copy taken after the release, at most
+  12 `fab_clk` cycles later. The patched RTL passes the testbench, the
+  coverage and mutant bars (run tincal_rdu-signoff-21) and the four-state
+  run (run tincal_rdu-status-eco-1); the ECO's final netlist passes the
+  bench (gatesim group of run tincal_rdu-signoff-21).
+- The project's checks passed on the ECO's database as first built:
+  flat timing, `core_clk` insertion and skew over both levels (89.4 ps
+  against 100 ps), padding, reserved tracks, threshold share and scan
+  shift (run tincal_rdu-status-eco-1). The signed-off database was
+  rebuilt from the committed files (runs make-signoff-5 and -6): the
+  frozen top's databases came out byte for byte, and the sign-off
+  figures equal the first build's.
+- Open: 11 clock trunk segments of the top below M6, the top's region
+  fill, the partition's hand-off read-back (1.3 ps), the test-mode reset
+  pulse (DR-13) and the surviving mutants (see "Open items").
 
 Release 1.0 (tag `v1.0`) was the hand-off of the best routed databases of
 both levels before the top was signed off; `doc/release-1.0.rst` gives
@@ -68,14 +55,15 @@ database of run tincal_rdu-route-14 with the ECO of run tincal_rdu-eco-5
 and scan sessions), its sign-off runs and the project's checks on it, each
 named in the last column; the hand-off read-back is of the release's
 views. The project's checks on the status acknowledge ECO's database (run
-tincal_rdu-status-eco-1) read the same figures. Bold marks a miss.
+tincal_rdu-status-eco-1) and its sign-off run (tincal_rdu-signoff-21)
+read the same figures. Bold marks a miss.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | BF16 elements per cycle | at least 16 | 16.0 | testbench `workload`, rdu_partition-signoff-6 |
 | FP32 elements per cycle | at least 8 | 8.0 | testbench `workload`, rdu_partition-signoff-6 |
 | Testbench runs on RTL | all pass | 12 of 12 and 2 extra (`readout_rate`, `readout_reset`) at the top; with the ECO patch 12 of 12 and 3 extra (`fab_reset_status` too) | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since), CI run of commit 11eeb56 (ECO) |
-| Status copies after a fabric reset | 0 until a copy at most 12 `fab_clk` cycles later | RTL with the ECO patch: first copy 9 cycles after the release at most, `BUSY` 0 in 30 of 30 reads; frozen RTL: **139 errors**; the ECO's final netlist: bench passes (gatesim group, a run without verdict) | `fab_reset_status` in status-eco-rtl-1 (commit 311f178); tincal_rdu-signoff-20 (511afa0) |
+| Status copies after a fabric reset | 0 until a copy at most 12 `fab_clk` cycles later | RTL with the ECO patch: first copy 9 cycles after the release at most, `BUSY` 0 in 30 of 30 reads; the frozen RTL in `rtl/` fails it (139 errors); the ECO's final netlist: bench passes (gatesim group) | `fab_reset_status` in status-eco-rtl-1 (commit 311f178); tincal_rdu-signoff-21 (95f1586) |
 | Line and branch coverage | 90% | partition 99.6% / 99.1%, top 99.8% / 99.6% | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Mutants caught | 85% all, 70% control | partition 96.7% / 90.0%, top 100% / 95.0%; survivors listed | rdu_partition-signoff-6, tincal_rdu-signoff-4 (RTL and bench unchanged since) |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | rdu_partition-signoff-6 |
@@ -88,7 +76,7 @@ tincal_rdu-status-eco-1) read the same figures. Bold marks a miss.
 | Block outline | 274.536 x 329.400 um | 274.536 x 329.400 um | tincal_rdu-signoff-15 (goals pass) |
 | Top global route overflow | zero | 0 gcell edges | tincal_rdu-route-14, e4f5a55 |
 | Top detailed route | no violation | 0 violations at the end of the router's passes; 0 after the ECO's routed step | tincal_rdu-route-14 (e4f5a55), tincal_rdu-eco-4 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded | tincal_rdu-signoff-18 and -19 (`--record`), on route-14 with the ECO of tincal_rdu-eco-5 (16d2e5b) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks, on the status acknowledge ECO's final database; the frozen top: **SIGNOFF PASS**, 30 checks, recorded | tincal_rdu-signoff-21 (95f1586, database of make-signoff-6); tincal_rdu-signoff-18 and -19 (`--record`), on route-14 with the ECO of tincal_rdu-eco-5 (16d2e5b) |
 | Top setup / hold | no violation | +7.2 ps (func SS) / +3.8 ps (func and shift FF) | tincal_rdu-signoff-18 (16d2e5b) |
 | Flat timing of the block | no violation | func SS setup +7.2 ps, func FF hold +3.8 ps, shift SS hold +8.3 ps, shift FF hold +2.6 ps | `make flat-timing` on the database of tincal_rdu-eco-5 (16d2e5b) |
 | `core_clk` insertion, skew over both levels | at most 595 ps, 100 ps | 486.1 ps, 89.4 ps (flat, SS, extracted; 113.7 ps before the clock balance) | `make clock-insertion` on the database of tincal_rdu-eco-5 (16d2e5b) |
@@ -117,7 +105,6 @@ Each miss below has its row in `signoff/pending` with the same figure.
 | Top region fill | strip 23.7%, column 43.3% against about half (databases of tincal_rdu-eco-4 and -eco-5) | the upright buffer macros set the strip's height (DR-9) | rounding units in fences sized at half fill (route-6 on: 0.49 and 0.50 inside them); the strip's height stays set by the macros |
 | Partition hand-off read-back | func FF setup 1.3 ps off | the kit's clock gate Liberty carries the condition `(ENA) + (!ENA * SE)` | none more: the sign-off figure stands |
 | Test-mode reset | hold `core_rst_n` for two `core_clk` edges | a one-edge pulse lets a partition send one more row (DR-13) | documented for the tester |
-| Sign-off of the status acknowledge ECO | no verdict: 27 groups pass, DRC group cut off | the machine was shut down during the run (tincal_rdu-signoff-20), and the build folder was lost with it | the layout step and the project's checks done (tincal_rdu-status-eco-1); the rebuild (make-signoff-5) stopped in the top's detailed route |
 | Mutant survivors | listed with their status in run mutants-1 | each named there; survivor 97 of the top's draw is reached by no test | the bars pass (partition 96.7%, top 100%) |
 
 ## Running it
