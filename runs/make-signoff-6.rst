@@ -51,10 +51,21 @@ to 10:37), then the layout step on the frozen top's final database::
 The same swap and nets as attempt 2 of run tincal_rdu-status-eco-1; the
 detailed route read 14, then 0 violations, in two passes (about 63
 minutes here, peak 25.7 GB). The ECO's ``6_1_fill.odb`` has MD5
-``7490efdd...``; attempt 2's was not recorded, so the project's checks of
-run tincal_rdu-status-eco-1 are not repeated on this file, and the
-sign-off run's figures (run tincal_rdu-signoff-21) are the ones compared:
-they equal run tincal_rdu-signoff-20's.
+``7490efdd...``; attempt 2's was not recorded, so the sign-off run's
+figures (run tincal_rdu-signoff-21) and the flat timing and clock
+insertion below are the ones compared: they equal runs
+tincal_rdu-signoff-20's and tincal_rdu-status-eco-1's.
+
+Project checks on the ECO's database
+------------------------------------
+
+``make status-eco-flat-timing`` (from 12:39, beside the CI runs of
+commits d190576 and ba94994): exit code 0. func SS setup +7.2 ps, hold +12.4 ps; func
+FF setup +133.9 ps, hold +3.8 ps; shift SS hold +8.3 ps; shift FF hold
++2.6 ps, 0 failing endpoints in every session. ``make
+status-eco-clock-insertion``: passed, insertion delay 486.1 ps (at most
+595), skew 89.4 ps (at most 100). Both equal run
+tincal_rdu-status-eco-1's figures on the first build.
 
 Sign-off
 --------
@@ -67,7 +78,8 @@ Not run
 
 - the frozen top's own sign-off run (its database is that of runs
   tincal_rdu-signoff-18 and -19, by MD5);
-- the project's checks of ``make signoff`` on the ECO's database
-  (``make status-eco-*``), which run tincal_rdu-status-eco-1 made on
-  attempt 2's database;
+- the project's checks of ``make signoff`` on the ECO's database other
+  than flat timing and clock insertion (trunk, padding, tracks,
+  threshold share, fill, scan shift, four-state), which run
+  tincal_rdu-status-eco-1 made on attempt 2's database;
 - ``make handoff`` and ``make handoff-check`` on the ECO's database.

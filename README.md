@@ -30,13 +30,14 @@ levels and ready for hand-off.
   coverage and mutant bars (run tincal_rdu-signoff-21) and the four-state
   run (run tincal_rdu-status-eco-1); the ECO's final netlist passes the
   bench (gatesim group of run tincal_rdu-signoff-21).
-- The project's checks passed on the ECO's database as first built:
-  flat timing, `core_clk` insertion and skew over both levels (89.4 ps
-  against 100 ps), padding, reserved tracks, threshold share and scan
-  shift (run tincal_rdu-status-eco-1). The signed-off database was
-  rebuilt from the committed files (runs make-signoff-5 and -6): the
-  frozen top's databases came out byte for byte, and the sign-off
-  figures equal the first build's.
+- The signed-off database was rebuilt from the committed files (runs
+  make-signoff-5 and -6): the frozen top's databases came out byte for
+  byte, and the sign-off figures equal the first build's. On it, flat
+  timing and `core_clk` insertion and skew over both levels pass (486.1
+  ps and 89.4 ps against 595 ps and 100 ps; run make-signoff-6). The
+  padding, reserved-track, threshold-share, fill, trunk and scan-shift
+  checks were run on the first build of the same ECO (run
+  tincal_rdu-status-eco-1), not on the rebuild.
 - Open: 11 clock trunk segments of the top below M6, the top's region
   fill, the partition's hand-off read-back (1.3 ps), the test-mode reset
   pulse (DR-13) and the surviving mutants (see "Open items").
