@@ -10,7 +10,7 @@ repository, eight threads: ``make top-finish``, ``make top-status-eco``,
 then ``make top-status-eco-signoff``. The checkout was new, so the saved
 files were dated after it in their own order, which makes ``make`` start
 from the first stage without a result: the top's detailed route. Times
-are UTC. No other run shared the machine until the sign-off run.
+are UTC. No other run ran on the machine until the sign-off run.
 
 Step times::
 
@@ -55,6 +55,10 @@ minutes here, peak 25.7 GB). The ECO's ``6_1_fill.odb`` has MD5
 figures (run tincal_rdu-signoff-21) and the flat timing and clock
 insertion below are the ones compared: they equal runs
 tincal_rdu-signoff-20's and tincal_rdu-status-eco-1's.
+
+The layout picture of the ECO's final database (``make top-image
+TOP_CHECK_ODB=../eco_status/6_final.odb``) is the same file as the
+committed ``runs/tincal_rdu-status-eco-1.png`` (MD5 ``97656ce2...``).
 
 Project checks on the ECO's database
 ------------------------------------

@@ -6,7 +6,7 @@ tincal_rdu-signoff-21: sign-off run of the status acknowledge ECO's final databa
 run tincal_rdu-signoff-20 wrote the ``tincal_rdu_eco`` rows of
 ``runs/signoff.csv``), at commit 95f1586, on the ECO's final database of
 run make-signoff-6. Started 11:51 UTC, ended 12:38 UTC (drc 2,785 s;
-the CI run of commit d190576 shared the machine from 12:14).
+the CI run of commit d190576 ran beside it from 12:14).
 
 Verdict lines of the run::
 
