@@ -10,7 +10,7 @@ each) and a top (`tincal_rdu`: ingress buffer on four `fakeram_256x128`,
 dispatch, four rounding units with a capture stage each, result port and
 AHB-Lite registers).
 
-![Top, routed](runs/tincal_rdu_routed.png)
+![Top, routed, with the status acknowledge ECO](runs/tincal_rdu-status-eco-1.png)
 
 ## Status
 
