@@ -19,6 +19,8 @@ HANDOFF_RESULTS_rdu_partition = $(call results,rdu_partition)
 HANDOFF_RESULTS_tincal_rdu    = $(STATUS_ECO_RESULTS)
 HANDOFF_REPORT_rdu_partition  = $(HANDOFF_SIGNOFF)/rdu_partition/report.json
 HANDOFF_REPORT_tincal_rdu     = $(HANDOFF_SIGNOFF)/tincal_rdu_eco/report.json
+HANDOFF_CONFIG_rdu_partition  = signoff/rdu_partition.toml
+HANDOFF_CONFIG_tincal_rdu     = signoff/tincal_rdu_eco.toml
 
 # Abstract of each level
 # The partition's abstract obstructs every layer that it uses over its whole
@@ -125,5 +127,6 @@ handoff-check:
 	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/handoff_report.py check --level $(level) \
 	  --folder $(HANDOFF_DIR)/$(level) --odb $(HANDOFF_RESULTS_$(level))/6_final.odb \
 	  --gds $(HANDOFF_RESULTS_$(level))/6_final.gds --signoff $(HANDOFF_REPORT_$(level)) \
+	  --config $(HANDOFF_CONFIG_$(level)) \
 	  --tolerance $(HANDOFF_TOLERANCE) --views $(PARTITION_VIEWS) || status=1; ) \
 	exit $$status

@@ -6,6 +6,7 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
@@ -128,12 +129,22 @@ def check(args):
         report.item("FAIL", "sign-off run", f"no {signoff_path}")
     else:
         signoff = json.loads(signoff_path.read_text())
-        judged = [digest for name, digest in signoff.get("inputs", {}).items()
-                  if name.endswith(f"{level}/results/asap7/{level}/base/6_final.odb")]
+        # The database is the one that the run's configuration names under
+        # [files] odb; the report also lists other databases among its inputs,
+        # such as the frozen start of an ECO.
+        config_path = Path(args.config)
+        named = None
+        if config_path.is_file():
+            named = tomllib.loads(config_path.read_text()).get("files", {}).get("odb")
+        judged = [digest for name, digest in signoff.get("inputs", {}).items() if name == named]
         if not odb.is_file():
             report.item("FAIL", "database", f"no {odb}")
+        elif not config_path.is_file():
+            report.item("FAIL", "database", f"no sign-off configuration {config_path}")
+        elif named is None:
+            report.item("FAIL", "database", f"{config_path} names no database under [files] odb")
         elif not judged:
-            report.item("FAIL", "database", f"{signoff_path} names no {level} database among its inputs")
+            report.item("FAIL", "database", f"{signoff_path} lists no input {named}")
         elif sha256(odb) != judged[0]:
             report.item("FAIL", "database", f"{odb} is not the database that {signoff_path} judged")
         else:
@@ -306,6 +317,7 @@ def main():
     checking.add_argument("--odb", required=True)
     checking.add_argument("--gds", required=True)
     checking.add_argument("--signoff", required=True)
+    checking.add_argument("--config", required=True)
     checking.add_argument("--tolerance", default="1.0")
     checking.add_argument("--views", default="")
     args = parser.parse_args()
