@@ -15,7 +15,8 @@ Step times::
 
   14:12  make handoff (ff7a24e): layout views, three models a level
   14:16  both README.txt written, exit code 0
-  14:19  make handoff-check (ff7a24e): "database" failed on the top
+  14:17  make handoff-check (ff7a24e): the top's "database" item failed
+  14:21  ended, exit code 2
   14:29  make handoff-check (8433700): exit code 2, timing misses only
   14:34  ended
 

@@ -708,3 +708,13 @@ folder under the run's name.
      - 0
      - 0 (deck, 185 of 924 windows)
      - 351.0 mW; every figure as tincal_rdu-signoff-20's
+   * - make-handoff-1
+     - both
+     - ff7a24e, 8433700
+     - hand-off views of the databases of rdu_partition-signoff-6 and tincal_rdu-signoff-21, read back: top func TT setup 1.1 ps and partition func FF setup 1.3 ps off (1 ps tolerance); every other item passes
+     - +7.2 (read back)
+     - n/a
+     - +10.8 (read back)
+     - n/a
+     - n/a
+     - 0 of 2,751 abstract M7 shapes on the 1,073 reserved tracks

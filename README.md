@@ -34,18 +34,18 @@ tolerance at one corner of each level, so it fails too.
   for shape, the models and netlists have the abstracts' pins, the GDS and
   SDC files are the ones that the sign-off runs read, and 0 of the top
   abstract's 2,751 M7 shapes reach into the 1,073 reserved tracks.
-  Functional timing reads back within 1 ps
-  of the sign-off runs except at two corners: the top's TT setup is 1.1 ps
-  off and the partition's FF setup 1.3 ps off (see "Open items").
+  Functional timing reads back within 1 ps of the sign-off runs except at
+  two corners: the top's TT setup is 1.1 ps off and the partition's FF
+  setup 1.3 ps off (see "Open items").
 - Function: with the ECO, `STATUS[1]`, `EVENTS` and `ERRORS` read 0 after
   a fabric reset until the first copy taken after the release, at most
   12 `fab_clk` cycles later. The patched RTL passes the testbench, the
   coverage and mutant bars (run tincal_rdu-signoff-21) and the four-state
   run (run tincal_rdu-status-eco-1); the ECO's final netlist passes the
   bench (gatesim group of run tincal_rdu-signoff-21).
-- The database that the command passed was rebuilt from the committed files (runs
-  make-signoff-5 and -6): the frozen top's databases came out byte for
-  byte, and the sign-off figures equal the first build's. On it, flat
+- The database that the command passed was rebuilt from the committed
+  files (runs make-signoff-5 and -6): the frozen top's databases came out
+  byte for byte, and the sign-off figures equal the first build's. On it, flat
   timing and `core_clk` insertion and skew over both levels pass (486.1
   ps and 89.4 ps against 595 ps and 100 ps; run make-signoff-6). The
   padding, reserved-track, threshold-share, fill, trunk and scan-shift
@@ -57,8 +57,8 @@ tolerance at one corner of each level, so it fails too.
   items").
 
 Release 1.0 (tag `v1.0`) was the hand-off of the best routed databases of
-both levels before the sign-off command passed the top; `doc/release-1.0.rst` gives
-its state.
+both levels before the sign-off command passed the top;
+`doc/release-1.0.rst` gives its state.
 
 ## Targets and results
 
@@ -70,9 +70,10 @@ database of run tincal_rdu-route-14 with the ECO of run tincal_rdu-eco-5
 and scan sessions), its sign-off runs and the project's checks on it, each
 named in the last column; the hand-off views and their read-back are of
 the partition's database and the status acknowledge ECO's (run
-make-handoff-1). The project's checks on the status acknowledge ECO's database (run
-tincal_rdu-status-eco-1) and its sign-off run (tincal_rdu-signoff-21)
-read the same figures. Bold marks a miss.
+make-handoff-1). On the status acknowledge ECO's database, the project's
+checks (run tincal_rdu-status-eco-1) and its sign-off run
+(tincal_rdu-signoff-21) read the same figures as on tincal_rdu-eco-5's.
+Bold marks a miss.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
