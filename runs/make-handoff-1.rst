@@ -1,5 +1,5 @@
-make-handoff-1: hand-off views of the signed-off databases, and their read-back
-===============================================================================
+make-handoff-1: hand-off views of the databases that the sign-off command passed, and their read-back
+======================================================================================================
 
 ``make handoff`` at commit ff7a24e and ``make handoff-check`` at commit
 8433700, on the build folder of runs make-signoff-5 and make-signoff-6
@@ -92,5 +92,20 @@ and ``rdu_partition.pins.rst``, 20 rows) appears in the integration
 guide's pin tables. The guide's read-back table and its other figures are
 still release 1.0's; it was not changed in this run.
 
-Not run here: ``make top-check-tracks`` on this database (the layout's
-figure in the README stays that of tincal_rdu-eco-5's database).
+Two of the project's checks on the same ECO database, at commit 33aae99
+(14:40 to 14:41, beside the CI run of commit cf3d833)::
+
+  make status-eco-top-check-trunk
+    614 trunk nets, 1924 leaf nets
+    Trunk segments below M6: 11
+    check_clock_trunk: failed          (exit code 2)
+  make status-eco-top-check-tracks
+    1073 of 4290 M7 tracks reserved, 1073 routing blockages on them
+    2571 wire, 5073 via, 184 patch shapes on M7 tested
+    Shapes on reserved M7 tracks: 0
+    check_reserved_tracks: passed
+
+The trunk figure equals that of run tincal_rdu-status-eco-1 on the first
+build of the ECO and of tincal_rdu-eco-5's database. The padding,
+threshold-share, fill and scan-shift checks were not run on this
+database.

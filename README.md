@@ -18,9 +18,11 @@ The block is the frozen design with the status acknowledge ECO
 (`eco/status_ack.patch` on the RTL and testbench,
 `flow/tincal_rdu/eco_status.tcl` on the layout). It is **not signed off**:
 the top's clock trunk check misses, with 11 segments below M6 against
-zero, and the specification requires that figure to be zero in the final
-database. The hand-off read-back (`make handoff-check`) misses its 1 ps
-tolerance at one corner of each level, so it fails too.
+zero (`make status-eco-top-check-trunk` on the database that the
+sign-off command passed, run make-handoff-1), and the specification
+requires that figure to be zero in the final database. The hand-off
+read-back (`make handoff-check`) misses its 1 ps tolerance at one corner
+of each level, so it fails too.
 
 - Sign-off command: it gives **SIGNOFF PASS rdu_partition** (run
   rdu_partition-signoff-6) and **SIGNOFF PASS tincal_rdu** on the ECO's
@@ -47,9 +49,10 @@ tolerance at one corner of each level, so it fails too.
   files (runs make-signoff-5 and -6): the frozen top's databases came out
   byte for byte, and the sign-off figures equal the first build's. On it, flat
   timing and `core_clk` insertion and skew over both levels pass (486.1
-  ps and 89.4 ps against 595 ps and 100 ps; run make-signoff-6). The
-  padding, reserved-track, threshold-share, fill, trunk and scan-shift
-  checks were run on the first build of the same ECO (run
+  ps and 89.4 ps against 595 ps and 100 ps; run make-signoff-6), the
+  layout has no shape on the reserved M7 tracks, and the trunk check
+  reads 11 (run make-handoff-1). The padding, threshold-share, fill and
+  scan-shift checks were run on the first build of the same ECO (run
   tincal_rdu-status-eco-1), not on the rebuild.
 - Open: 11 clock trunk segments of the top below M6, the top's region
   fill, the hand-off read-back (top 1.1 ps, partition 1.3 ps), the
@@ -105,9 +108,9 @@ Bold marks a miss.
 | Cells, block | about 112,000 placed | 185,536 standard cells placed over both levels | `make vt-share` on the database of tincal_rdu-eco-5 |
 | SRAM macros | 36 | 36 | tincal_rdu-signoff-18 |
 | SLVT share | at most 25% | partition 20.2%, top 17.2%, block 19.4% | `make vt-share` on the database of tincal_rdu-eco-5 |
-| Clock trunk segments below their layers | zero | partition 0, top **11** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` on the database of tincal_rdu-eco-5 |
+| Clock trunk segments below their layers | zero | partition 0, top **11** | `make partition-check-trunk` (make-signoff-2), `make top-check-trunk` on the database of tincal_rdu-eco-5, `make status-eco-top-check-trunk` on the status acknowledge ECO's (make-handoff-1) |
 | Pin-dense cells without padding | zero | partition 0 of 8,849, top 0 of 18,480 | `make partition-check-padding` (make-signoff-2), `make top-check-padding` on the database of tincal_rdu-eco-5 |
-| Shapes on reserved M7 tracks | zero | top 0 in the layout; in the abstract, 0 of 2,751 M7 shapes reach into the 1,073 reserved tracks | `make top-check-tracks` on the database of tincal_rdu-eco-5; `make handoff-check` on the status acknowledge ECO's database (make-handoff-1, 8433700) |
+| Shapes on reserved M7 tracks | zero | top 0 in the layout; in the abstract, 0 of 2,751 M7 shapes reach into the 1,073 reserved tracks | `make status-eco-top-check-tracks` and `make handoff-check` on the status acknowledge ECO's database (make-handoff-1, 8433700) |
 | Scan shift through every chain | all chains | partition 4 of 4, top 17 of 17 pass | `make scan-shift-partition` (make-signoff-2), `make scan-shift-top` on the netlist of tincal_rdu-eco-5 |
 | No unknown control output after reset | none | none in a four-state run of the RTL | `make four-state` at commit a0c6f70 (RTL unchanged since the release) |
 | Hand-off views read back | within 1 ps of sign-off | top: func SS and FF within 0.1 ps, func TT setup **1.1 ps** off (110.5 against 109.5 ps; hold 0.9 ps); partition: func SS and TT within 0.4 ps, func FF setup **1.3 ps** off (238.5 against 239.8 ps) | `make handoff` (ff7a24e) and `make handoff-check` (8433700) on the databases of rdu_partition-signoff-6 and tincal_rdu-signoff-21 (make-handoff-1) |
